@@ -1,0 +1,143 @@
+Dittany-DEMOD verification
+==========================
+
+The block is verified at its ports by one self-checking testbench, ``demod_tb``. It is written from the interface note (Dittany-DEMOD interface) and from the detection events and frame bytes of the specification (Dittany-DEMOD specification), and it never looks inside ``dut``. Every expected frame comes from the Python reference model, which writes one test case per scenario into ``tests/cases``. The testbench replays a case's sample schedule, picks its own cycle timing around it, and checks what comes out.
+
+Testbench
+---------
+
+The testbench has three parts:
+
+- ``demod_tb`` holds the design once as ``dut``, generates the clocks and resets, drives the sample stream, monitors the frame stream and runs the checks at the end.
+- ``ahb_master`` is a single-word AHB-Lite master on ``fabric_clk`` with write, read and check tasks. It can issue a write and a read back to back, which the first accesses after each reset use. ``ahb_hready`` is looped back from ``ahb_hreadyout``.
+- ``demod_tb_pkg`` holds the register map, the beat format, the noise generator and the failure report.
+
+``core_clk`` takes its period from ``+period_ns`` (1.0 ns if absent). ``fabric_clk`` runs at 2.5 ns and starts 0.37 ns late, so no edge of one clock ever meets an edge of the other. Every input is driven at a falling edge and every output is sampled there, which avoids races with the design's rising edges in RTL and in zero-delay netlists alike.
+
+At start-up both resets are held for eight fabric cycles. The fabric reset is released first and the case's configuration is written while the core is still in reset, so the configuration reload after the core reset carries the programmed values. The first transfer is presented from the first core cycle after release, before ``sample_tready`` rises.
+
+Runs
+----
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 12 20 16 38
+
+   * - Run
+     - Case
+     - Sample timing
+     - ``frame_tready``
+     - Covers
+   * - ``workload``
+     - workload
+     - 96 transfers in every 125 cycles
+     - high 90% at random
+     - Sustained load on all 48 streams with frames on many streams at once. Prints the throughput figure and gives the activity for power. ``SAMPLE_COUNT`` is read every 1,500 fabric cycles during traffic.
+   * - ``le_coding``
+     - le_coding
+     - one transfer a cycle
+     - always high
+     - S=8 and S=2 frames back to back on one stream, an empty PDU, and a second frame 150 us after the first ends (R2).
+   * - ``strong_weak``
+     - strong_weak
+     - one transfer a cycle
+     - high 50% at random
+     - A strong packet followed by a weak one on one stream, and 802.15.4 offsets of both signs near 99 kHz (R3).
+   * - ``zigbee``
+     - zigbee
+     - one transfer a cycle
+     - low 24 cycles in every 256
+     - 802.15.4 on every 802.15.4 channel, and LE then 802.15.4 on one dual-format stream 150 us apart (R1).
+   * - ``aligned``
+     - aligned
+     - one transfer a cycle
+     - always high
+     - 40 LE streams at S=2 stepping in the same round, the worst load on the traceback port (R6).
+   * - ``core_reset``
+     - reset_core
+     - 90% of cycles at random
+     - high 70% at random, low for 400 transfers before the reset
+     - Core reset in mid-traffic with a beat stalled at the output (R7, R9).
+   * - ``fabric_reset``
+     - basic
+     - 96 transfers in every 125 cycles
+     - always high
+     - Fabric reset in mid-traffic with an interrupt pending (R4).
+   * - ``errors``
+     - basic
+     - 96 transfers in every 125 cycles, errors in the idle cycles
+     - high 90% at random
+     - Tag and revisit errors, the interrupt causes and their clearing (R5).
+   * - ``backpressure``
+     - aligned
+     - one transfer a cycle
+     - low from the start until half the transfers are accepted
+     - Output FIFO full with frames open on many streams, reserve and abort rules (R8).
+
+One transfer a cycle is allowed by the port, because each stream still returns only every 48 transfers. The streams that a case leaves inactive carry the case's noise. The run's name selects its case and its timing, and ``+case``, ``+transfers`` (a prefix of the case) and ``+seed`` (the random timing) override the defaults.
+
+Checks on every run
+-------------------
+
+The frame monitor applies the AXI4-Stream rules to every beat:
+
+- A beat presented while ``frame_tready`` is low stays unchanged until it is transferred. Only a core reset may withdraw it, and ``frame_tvalid`` must be low from the first edge of a core reset.
+- ``frame_tuser`` is 01, 00 or 10, and ``frame_tlast`` and ``frame_tkeep`` match the kind. Payload ``frame_tkeep`` is contiguous from bit 0, and a short payload beat is the last one before the closing beat.
+- Header reserved bits and closing ``frame_tdata[63:2]`` are zero, and a header's format and channel fit its tid.
+- On each tid a header opens a frame and a closing beat closes it. A header on a tid whose frame is still open fails unless a core reset came between.
+
+The beats of each tid are compared with the case in order, and the interleaving between tids is free. A core reset starts a new epoch. Before a reset each tid must show a prefix of its expected beats, and what is missing may hold only the one frame that was open at the reset. After the last reset the beats must match exactly.
+
+The sample port is checked as well. ``sample_tready`` must be low from the first edge of a core reset and high again within 200 core cycles of its release, and it must stay high at every other time. A transfer presented while ``sample_tready`` is low is held until it is taken.
+
+At the end the testbench waits for the output to drain and for the counter snapshot to settle (120 fabric cycles), then reads the counters:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Register
+     - Expected value
+   * - ``FRAMES``
+     - closing beats with status 0 or 1 since the last core reset
+   * - ``ABORTS``
+     - closing beats with status 2, plus frames that were never opened in ``backpressure``
+   * - ``SAMPLE_COUNT``
+     - transfers of enabled streams since the last core reset
+   * - ``TAG_ERRORS``
+     - transfers with tags 48 to 63 that the testbench injected
+   * - ``REVISIT_ERRORS``
+     - early revisits that the testbench injected
+
+Each figure is also compared with the count that the case gives, so a disagreement between the schedule and the model is reported as such. Every AHB transfer must answer OKAY, writes with no wait state and reads with exactly one, except around a fabric reset.
+
+Resets and errors
+-----------------
+
+In ``core_reset`` the reset comes just before the case's event, with that transfer already presented. ``core_rst_n`` is held low for four cycles, the transfer waits for ``sample_tready`` and is taken in the first cycle after it rises. In the first fabric cycle after the release a write of ``THRESHOLD`` and a read of it go back to back, and the read must return the written value. The written value is the one already programmed, so the case stays valid.
+
+In ``fabric_reset`` a tag error is injected first with its cause enabled, so ``irq`` is high before the reset. The reset is applied at the case's event, or half-way through the transfers. During the reset ``ahb_hreadyout`` must be high, and ``irq`` must be low from the second edge on. The address phase of a write is presented in the same cycle as the release, so it meets the first rising edge that sees the reset ended, and a read of the same register follows at once. Wait states are allowed there, but the read must return the written value. The rest of the configuration is then written again. Where the case programs values other than the reset values, no new sample is offered from the release until the configuration has reached the core again, because samples taken meanwhile would run on the reset values.
+
+In ``errors`` a bad tag is injected, ``IRQ_STATUS`` must show its cause while ``irq`` stays low, enabling the cause must raise ``irq``, and writing one to the cause must clear both. The revisit cause is then taken through the same steps. Later the testbench injects every tag from 48 to 63 and twelve more revisits. A revisit is a second transfer of the stream just taken, one to four cycles after it, so its context is always in flight. ``sample_tdata[31:30]`` is random on every transfer of this run. At the end ``IRQ_STATUS`` must show exactly the causes that occurred, and writing ones must clear them and ``irq``.
+
+Backpressure
+------------
+
+With ``frame_tready`` low, which frames abort depends on cycle timing, so this run is checked by rule and not against the exact beats. Each observed frame is matched with the expected frame of the same header on its tid. Expected frames passed over were never opened. A frame that closes with status 2 must carry a strict prefix of the expected payload beats, and every other frame must match exactly. Every frame that the case closes must be closed, ``ABORTS`` must equal the aborted frames plus those never opened, and the run fails if nothing was aborted.
+
+Throughput
+----------
+
+The ``workload`` run prints ``FIGURE sample_msps N``, the transfers accepted over whole 125-cycle periods from the first accepted transfer, per microsecond of core time. The pattern offers 96 transfers in 125 cycles, so the figure is 768 at 1.0 ns unless the design stalls the stream. The goal of at least 768 is judged by sign-off, not by the testbench.
+
+What is not checked
+-------------------
+
+- A set and a clear of one ``IRQ_STATUS`` bit in the same cycle. The snapshot timing is not visible at the ports, so the collision cannot be placed on purpose.
+- The length of the in-flight window. Revisits are injected one to four cycles after the first transfer, where every pipeline budget keeps the context in flight, and a transfer 48 or more cycles later is checked by every run.
+- ``ahb_hsize``, ``ahb_haddr[1:0]`` and unlisted addresses, which the configuration port ignores. Only word transfers are issued.
+- Disabled streams beyond what a case's configuration sets.
+- The cycle at which a beat leaves. Only the order within a tid and the beat contents are compared.
+- Scan, which has its own shift simulation.
+- Runs shortened with ``+transfers`` compare a prefix of each tid and take the counters from the observed beats and the schedule.
+
+A run also fails on its watchdog, after twice its transfer count plus 400,000 core cycles, and it stops after eight failures.

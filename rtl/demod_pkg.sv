@@ -1,0 +1,160 @@
+// Shared constants and types of the demodulator.
+package demod_pkg;
+
+  // STREAMS AND WINDOWS
+  localparam int NUM_STREAMS = 48;
+  localparam int NUM_LE_STREAMS = 40;
+  localparam int NUM_ZIGBEE_CHANNELS = 16;
+  localparam int NUM_LE_WINDOWS = 160;
+  localparam int NUM_WINDOWS = 224;
+  localparam int WINDOW_CHIPS = 32;
+  localparam int CHIP_BITS = 3;
+  localparam int WINDOW_BITS = 2 * CHIP_BITS * WINDOW_CHIPS;  // 192
+  localparam int REVISIT_CYCLES = 48;
+
+  // CONTEXT WORDS
+  localparam int FRONT_BITS = 128;
+  localparam int BACK_BITS = 64;
+
+  // STREAM MODES
+  localparam logic [1:0] MODE_SEARCH = 2'd0;
+  localparam logic [1:0] MODE_LE_PREAMBLE = 2'd1;
+  localparam logic [1:0] MODE_LE_TRACK = 2'd2;
+  localparam logic [1:0] MODE_ZIGBEE_TRACK = 2'd3;
+
+  // CLOSING STATUS
+  localparam logic [1:0] STATUS_CRC_OK = 2'd0;
+  localparam logic [1:0] STATUS_CRC_BAD = 2'd1;
+  localparam logic [1:0] STATUS_FIFO_FULL = 2'd2;
+  localparam logic [1:0] STATUS_SIGNAL_LOST = 2'd3;
+
+  // BEAT KINDS ON FRAME_TUSER
+  localparam logic [1:0] BEAT_PAYLOAD = 2'b00;
+  localparam logic [1:0] BEAT_HEADER = 2'b01;
+  localparam logic [1:0] BEAT_CLOSING = 2'b10;
+
+  // CONFIGURATION AS SEEN BY THE CORE
+  typedef struct packed {
+    logic [47:0] stream_enable;
+    logic [11:0] le_threshold;
+    logic [11:0] zigbee_threshold;
+    logic [1:0]  le_chip_shift;
+    logic [1:0]  zigbee_chip_shift;
+    logic [1:0]  soft_shift;
+    logic [3:0]  phase_shift;
+    logic [3:0]  integral_shift;
+    logic [3:0]  timing_threshold;
+    logic [3:0]  zigbee_frequency_step;
+    logic [3:0]  preamble_timeout;
+    logic [31:0] access_address;
+    logic [23:0] crc_init;
+  } config_t;
+
+  localparam int CONFIG_BITS = $bits(config_t);
+
+  // CORE COUNTERS SEEN BY THE FABRIC
+  typedef struct packed {
+    logic [15:0] tag_errors;
+    logic [15:0] revisit_errors;
+    logic [15:0] aborts;
+    logic [15:0] frames;
+    logic [31:0] sample_count;
+  } status_t;
+
+  localparam int STATUS_BITS = $bits(status_t);
+
+  // CONTEXT WORD VIEWS
+  // The mode in the back word selects the view of both words. The two front views share theta
+  // in bits [15:0], and the two back views share their first five fields at the top of the word.
+
+  typedef struct packed {
+    logic signed [5:0] q;
+    logic signed [5:0] i;
+  } sub_block_t;
+
+  // front word [119:0] in SEARCH, LE_PREAMBLE and ZIGBEE_TRACK
+  typedef struct packed {
+    sub_block_t [2:0]  zigbee_history;             // [0] is the newest sub-block
+    logic signed [6:0] zigbee_accumulator_q;
+    logic signed [6:0] zigbee_accumulator_i;
+    sub_block_t [2:0]  le_history;
+    logic signed [8:0] le_accumulator_q;
+    logic signed [8:0] le_accumulator_i;
+    logic [15:0]       theta;
+  } front_search_t;
+
+  // front word [127:0] in LE_TRACK
+  typedef struct packed {
+    logic signed [5:0] partial;
+    logic signed [5:0] held;
+    logic [79:0]       path_metrics;               // state n in [10n+9:10n]
+    logic signed [9:0] symbol_q;
+    logic signed [9:0] symbol_i;
+    logic [15:0]       theta;
+  } front_track_t;
+
+  // back word [63:0] in SEARCH, LE_PREAMBLE and LE_TRACK
+  typedef struct packed {
+    logic [1:0]         mode;
+    logic [3:0]         sample_counter;
+    logic signed [11:0] frequency;
+    logic signed [7:0]  pending;
+    logic               front_clear;               // next sample reads the front word as cleared
+    logic [3:0]         completion_counter;        // c_done, or the locked phase in LE_PREAMBLE
+    logic signed [3:0]  timing_integrator;
+    logic               skip;
+    logic [1:0]         quadrant;
+    logic [2:0]         symbol_position;
+    logic               second_block;
+    logic               coding_known;
+    logic               coding_s2;
+    logic [11:0]        step_index;                // next step, or the symbol timer in LE_PREAMBLE
+    logic [7:0]         length;
+  } back_le_t;
+
+  // back word [63:8] in ZIGBEE_TRACK
+  typedef struct packed {
+    logic [1:0]         mode;
+    logic [3:0]         sample_counter;
+    logic signed [11:0] frequency;
+    logic [7:0]         early_magnitude;
+    logic               front_clear;
+    logic [1:0]         tracked_phase;
+    logic signed [3:0]  timing_integrator;
+    logic [4:0]         chip_count;
+    logic [1:0]         state;
+    logic [8:0]         symbol_count;
+    logic [6:0]         length;                    // first PHR nibble until the second arrives
+  } back_zigbee_t;
+
+  localparam int FRONT_SEARCH_BITS = $bits(front_search_t);
+  localparam int BACK_ZIGBEE_BITS = $bits(back_zigbee_t);
+
+  // 802.15.4 TRACKING STATES
+  localparam logic [1:0] ZIGBEE_PREAMBLE = 2'd0;
+  localparam logic [1:0] ZIGBEE_SFD = 2'd1;
+  localparam logic [1:0] ZIGBEE_PHR = 2'd2;
+  localparam logic [1:0] ZIGBEE_PSDU = 2'd3;
+
+  // LE CODED TRELLIS
+  localparam logic [11:0] LE_FIRST_STEP = 12'd4;
+  localparam logic [11:0] LE_TERM1_STEP = 12'd36;
+  localparam logic [11:0] LE_LENGTH_STEP = 12'd42;
+  localparam logic [9:0]  PATH_METRIC_START = 10'd64;
+
+  // TRACEBACK REQUEST KINDS
+  localparam logic [1:0] TRACEBACK_NORMAL = 2'd0;
+  localparam logic [1:0] TRACEBACK_LENGTH = 2'd1;
+  localparam logic [1:0] TRACEBACK_FLUSH_FIRST = 2'd2;
+  localparam logic [1:0] TRACEBACK_FLUSH_SECOND = 2'd3;
+
+  // FRAME EVENT KINDS
+  localparam logic [2:0] FRAME_EVENT_ACQUIRE = 3'd0;
+  localparam logic [2:0] FRAME_EVENT_HEADER = 3'd1;
+  localparam logic [2:0] FRAME_EVENT_SYMBOL = 3'd2;
+  localparam logic [2:0] FRAME_EVENT_LOST = 3'd3;
+
+  // VITERBI
+  localparam int VITERBI_ACS_LATENCY = 2;
+
+endpackage

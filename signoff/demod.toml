@@ -1,0 +1,37 @@
+include = "signoff/demod.limits.toml"
+design = "design.json"
+patience = 4
+
+[files]
+synth = "build/demod/1_synth.v"
+odb = "build/demod/final.odb"
+gds = "build/demod/final.gds"
+
+# MODES
+[[mode]]
+name = "func"
+sdc = ["flow/demod_func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["flow/demod_shift.sdc"]
+
+# MACROS
+[[macro]]
+name = "fakeregfile_64x64"
+model = ["tb/models/fakeregfile_64x64.v"]
+
+[[macro]]
+name = "fakeregfile_128x64"
+model = ["tb/models/fakeregfile_128x64.v"]
+
+[[macro]]
+name = "fakeram_256x64"
+model = ["tb/models/fakeram_256x64.v"]
+
+# SCAN
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan chains are stitched after placement, and scan_en is low in functional mode"
