@@ -182,7 +182,7 @@ Beats are transferred where ``frame_tvalid`` and ``frame_tready`` are both high.
    * - [31:0]
      - Timestamp of the sample that completed the detection (see Detection events)
    * - [39:32]
-     - RSSI, the correlator magnitude of the first detection, divided by 4 and saturated to 255
+     - RSSI: the level of the first detection, ``min(floor(M/4), 255)`` of its correlator magnitude. It is measured on 3-bit chips, which clip strong signals, so it ranks signals near the threshold but does not track power above it.
    * - [40]
      - Format: 0 for LE Coded, 1 for IEEE 802.15.4
    * - [41]
@@ -206,7 +206,7 @@ Beats are transferred where ``frame_tvalid`` and ``frame_tready`` are both high.
    * - 2
      - Aborted, output FIFO full (the frame's later bytes were dropped)
    * - 3
-     - Aborted, signal lost (detector returned to search before the frame ended)
+     - Aborted, signal lost (an 802.15.4 symbol fell below a quarter of the threshold). Whole bytes already received are sent ahead of the closing beat.
 
 Frame bytes are every decoded byte of the frame in air order:
 
@@ -224,7 +224,7 @@ Detection events
 Output FIFO and its reserve
 ^^^^^^^^^^^^^^^^^^^^^^^^^^^
 
-The output FIFO has 64 entries of one beat. One entry is reserved for the closing beat of each open frame. Where several beats are produced in one cycle they enter in a fixed priority, closing beats first, then headers, then payload beats, and streams by ascending tag; this order is not visible at the port except through ``frame_tvalid`` timing.
+Header and payload beats wait in a 16-entry beat FIFO. Closing beats take no entry: each stream has a closing slot, so every open frame always has room for its closing beat. A stream's closing beat leaves once none of its earlier beats is still waiting, ahead of the FIFO head, lowest tag first. Where several beats are produced in one cycle they are taken closing beats first, then headers, then payload beats.
 
 .. list-table::
    :header-rows: 1
@@ -233,13 +233,13 @@ The output FIFO has 64 entries of one beat. One entry is reserved for the closin
      - Admitted when
      - Otherwise
    * - Header
-     - At least two entries are free beyond the reserves
+     - The beat FIFO has a free entry and the stream has no closing beat waiting
      - The frame is not opened, ``ABORTS`` counts, no beat of it is sent
    * - Payload
-     - At least one entry is free beyond the reserves
-     - The frame is aborted: later bytes are dropped and the closing beat carries status 2, ``ABORTS`` counts
+     - The beat FIFO has a free entry
+     - The frame is aborted: later bytes are dropped and the closing beat carries status 2, ``ABORTS`` counts once for the frame
    * - Closing
-     - Always (it uses its reserve)
+     - Always (it uses its stream's slot)
      -
 
 Configuration registers
@@ -386,7 +386,7 @@ Requests that meet on one resource
      - Served round robin over streams, one access a cycle. Within a stream, the survivor write of a step precedes any traceback that includes that step. The order between streams is free.
    * - Output FIFO
      - Beats of several streams in one cycle
-     - Closing, then header, then payload beats, by ascending tag within a kind.
+     - Closing, then header, then payload beats. Waiting closing beats leave lowest tag first.
    * - ``IRQ_STATUS`` bit
      - Set by a snapshot and cleared by a write in one cycle
      - Set wins.

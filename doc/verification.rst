@@ -12,9 +12,9 @@ The testbench has three parts:
 - ``ahb_master`` is a single-word AHB-Lite master on ``fabric_clk`` with write, read and check tasks. It can issue a write and a read back to back, which the first accesses after each reset use. ``ahb_hready`` is looped back from ``ahb_hreadyout``.
 - ``demod_tb_pkg`` holds the register map, the beat format, the noise generator and the failure report.
 
-``core_clk`` takes its period from ``+period_ns`` (1.0 ns if absent). ``fabric_clk`` runs at 2.5 ns and starts 0.37 ns late, so no edge of one clock ever meets an edge of the other. Every input is driven at a falling edge and every output is sampled there, which avoids races with the design's rising edges in RTL and in zero-delay netlists alike.
+``core_clk`` takes its period from ``+period_ns`` (1.0 ns if absent). ``fabric_clk`` runs at 2.5 ns and starts 0.37 ns late, so at the 1.0 ns core period no edge of one clock ever meets an edge of the other. Every input is driven at a falling edge and every output is sampled there, which avoids races with the design's rising edges in RTL and in zero-delay netlists alike.
 
-At start-up both resets are held for eight fabric cycles. The fabric reset is released first and the case's configuration is written while the core is still in reset, so the configuration reload after the core reset carries the programmed values. The first transfer is presented from the first core cycle after release, before ``sample_tready`` rises.
+At start-up both resets are held for eight fabric cycles. The fabric reset is released first. Every register must then read its reset value, and the case's configuration is written while the core is still in reset, so the configuration reload after the core reset carries the programmed values. The first transfer is presented from the first core cycle after release, before ``sample_tready`` rises.
 
 Runs
 ----
@@ -32,22 +32,22 @@ Runs
      - workload
      - 96 transfers in every 125 cycles
      - high 90% at random
-     - Sustained load on all 48 streams with frames on many streams at once. Prints the throughput figure and gives the activity for power. ``SAMPLE_COUNT`` is read every 1,500 fabric cycles during traffic.
+     - Sustained load on all 48 streams with frames on many streams at once. Prints the throughput figure and gives the activity for power. ``SAMPLE_COUNT`` is read every 1,500 fabric cycles during traffic (R2).
    * - ``le_coding``
      - le_coding
      - one transfer a cycle
      - always high
-     - S=8 and S=2 frames back to back on one stream, an empty PDU, and a second frame 150 us after the first ends (R2).
+     - S=8 and S=2 frames back to back on one stream, an empty PDU, and a second frame 150 us after the first ends (R1, R2, P1, P2).
    * - ``strong_weak``
      - strong_weak
      - one transfer a cycle
      - high 50% at random
-     - A strong packet followed by a weak one on one stream, and 802.15.4 offsets of both signs near 99 kHz (R3).
+     - A strong packet followed by a weak one on one stream, and 802.15.4 offsets of both signs near 99 kHz (R3, P1, P3).
    * - ``zigbee``
      - zigbee
      - one transfer a cycle
      - low 24 cycles in every 256
-     - 802.15.4 on every 802.15.4 channel, and LE then 802.15.4 on one dual-format stream 150 us apart (R1).
+     - 802.15.4 on every 802.15.4 channel, and LE then 802.15.4 on one dual-format stream 150 us apart (P5).
    * - ``aligned``
      - aligned
      - one transfer a cycle
@@ -60,21 +60,23 @@ Runs
      - Core reset in mid-traffic with a beat stalled at the output (R7, R9).
    * - ``fabric_reset``
      - basic
-     - 96 transfers in every 125 cycles
+     - one transfer a cycle
      - always high
-     - Fabric reset in mid-traffic with an interrupt pending (R4).
+     - Fabric reset in mid-traffic with an interrupt pending (R4, P4).
    * - ``errors``
      - basic
-     - 96 transfers in every 125 cycles, errors in the idle cycles
+     - 90% of cycles at random, errors in the idle cycles
      - high 90% at random
      - Tag and revisit errors, the interrupt causes and their clearing (R5).
    * - ``backpressure``
      - aligned
      - one transfer a cycle
-     - low from the start until half the transfers are accepted
+     - low from the start until three quarters of the way from the first header to the end
      - Output FIFO full with frames open on many streams, reserve and abort rules (R8).
 
-One transfer a cycle is allowed by the port, because each stream still returns only every 48 transfers. The streams that a case leaves inactive carry the case's noise. The run's name selects its case and its timing, and ``+case``, ``+transfers`` (a prefix of the case) and ``+seed`` (the random timing) override the defaults.
+The IDs in the last column are the findings of the design review (Design review). One transfer a cycle is allowed by the port, because each stream still returns only every 48 transfers. The streams that a case leaves inactive carry the case's noise. The run's name selects its case and its timing. ``+case``, ``+case_dir`` (a case kept elsewhere), ``+transfers`` (a prefix of the case), ``+seed`` (the random timing), ``+release`` (the transfer count at which ``backpressure`` releases ``frame_tready``) and ``+failures`` override the defaults. A run stops at its first failure unless ``+failures`` allows more, which keeps failing runs short.
+
+Every microsecond of air time is 768 transfers, and an LE Coded header arrives about 380 us into a packet, so the cases are long and the runs are dominated by the design's own evaluation. The sign-off list runs ``workload`` on the first 384,000 of its 768,000 transfers, which still gives many whole 125-cycle periods and the first frames of both formats. Every other run takes its whole case.
 
 Checks on every run
 -------------------
@@ -88,7 +90,7 @@ The frame monitor applies the AXI4-Stream rules to every beat:
 
 The beats of each tid are compared with the case in order, and the interleaving between tids is free. A core reset starts a new epoch. Before a reset each tid must show a prefix of its expected beats, and what is missing may hold only the one frame that was open at the reset. After the last reset the beats must match exactly.
 
-The sample port is checked as well. ``sample_tready`` must be low from the first edge of a core reset and high again within 200 core cycles of its release, and it must stay high at every other time. A transfer presented while ``sample_tready`` is low is held until it is taken.
+``scan_out`` must stay low in functional mode. The sample port is checked as well. ``sample_tready`` must be low from the first edge of a core reset and high again within 200 core cycles of its release, and it must stay high at every other time. A transfer presented while ``sample_tready`` is low is held until it is taken.
 
 At the end the testbench waits for the output to drain and for the counter snapshot to settle (120 fabric cycles), then reads the counters:
 
@@ -113,11 +115,13 @@ Each figure is also compared with the count that the case gives, so a disagreeme
 Resets and errors
 -----------------
 
-In ``core_reset`` the reset comes just before the case's event, with that transfer already presented. ``core_rst_n`` is held low for four cycles, the transfer waits for ``sample_tready`` and is taken in the first cycle after it rises. In the first fabric cycle after the release a write of ``THRESHOLD`` and a read of it go back to back, and the read must return the written value. The written value is the one already programmed, so the case stays valid.
+The first write after either reset goes to ``IRQ_ENABLE`` with a value it did not hold, followed at once by a read of it. The register changes nothing the case predicts, and the new value shows whether the write was taken.
 
-In ``fabric_reset`` a tag error is injected first with its cause enabled, so ``irq`` is high before the reset. The reset is applied at the case's event, or half-way through the transfers. During the reset ``ahb_hreadyout`` must be high, and ``irq`` must be low from the second edge on. The address phase of a write is presented in the same cycle as the release, so it meets the first rising edge that sees the reset ended, and a read of the same register follows at once. Wait states are allowed there, but the read must return the written value. The rest of the configuration is then written again. Where the case programs values other than the reset values, no new sample is offered from the release until the configuration has reached the core again, because samples taken meanwhile would run on the reset values.
+In ``core_reset`` the reset comes just before the case's event, with that transfer already presented. ``core_rst_n`` is held low for four cycles, the transfer waits for ``sample_tready`` and is taken in the first cycle after it rises. The write and read of ``IRQ_ENABLE`` start in the first fabric cycle after the release.
 
-In ``errors`` a bad tag is injected, ``IRQ_STATUS`` must show its cause while ``irq`` stays low, enabling the cause must raise ``irq``, and writing one to the cause must clear both. The revisit cause is then taken through the same steps. Later the testbench injects every tag from 48 to 63 and twelve more revisits. A revisit is a second transfer of the stream just taken, one to four cycles after it, so its context is always in flight. ``sample_tdata[31:30]`` is random on every transfer of this run. At the end ``IRQ_STATUS`` must show exactly the causes that occurred, and writing ones must clear them and ``irq``.
+In ``fabric_reset`` a tag error is injected first with its cause enabled, so ``irq`` is high before the reset. The reset is applied at the case's event, or half-way through the transfers. During the reset ``ahb_hreadyout`` must be high, and ``irq`` must be low from the second edge on. The address phase of the write is presented in the same cycle as the release, so it meets the first rising edge that sees the reset ended. Wait states are allowed there, but the read must return the written value. The configuration registers must then read their reset values, and the case's configuration is written again. Where the case programs values other than the reset values, no new sample is offered from the release until the configuration has reached the core again, because samples taken meanwhile would run on the reset values.
+
+In ``errors`` a bad tag is injected, ``IRQ_STATUS`` must show its cause while ``irq`` stays low, enabling the cause must raise ``irq``, and writing one to the cause must clear both. The revisit cause is then taken through the same steps. Later the testbench injects every tag from 48 to 63 and twelve more revisits. A revisit is a second transfer of the stream just taken, one to four cycles after it, so its context is always in flight. ``sample_tdata[31:30]`` is random on every transfer of this run. At the end ``IRQ_STATUS`` must show exactly the causes that occurred, and writing ones must clear them and ``irq``. A write to an unlisted address and to the upper half of ``STREAM_ENABLE_HI`` must read back as zero.
 
 Backpressure
 ------------
@@ -134,10 +138,11 @@ What is not checked
 
 - A set and a clear of one ``IRQ_STATUS`` bit in the same cycle. The snapshot timing is not visible at the ports, so the collision cannot be placed on purpose.
 - The length of the in-flight window. Revisits are injected one to four cycles after the first transfer, where every pipeline budget keeps the context in flight, and a transfer 48 or more cycles later is checked by every run.
-- ``ahb_hsize``, ``ahb_haddr[1:0]`` and unlisted addresses, which the configuration port ignores. Only word transfers are issued.
+- ``ahb_hsize`` and ``ahb_haddr[1:0]``, which the configuration port ignores. Only word transfers are issued.
+- That the first samples after a core reset run on the programmed configuration. This shows only where a case programs values other than the reset values and a packet begins right after the reset, and no case does both yet.
 - Disabled streams beyond what a case's configuration sets.
 - The cycle at which a beat leaves. Only the order within a tid and the beat contents are compared.
 - Scan, which has its own shift simulation.
 - Runs shortened with ``+transfers`` compare a prefix of each tid and take the counters from the observed beats and the schedule.
 
-A run also fails on its watchdog, after twice its transfer count plus 400,000 core cycles, and it stops after eight failures.
+A run also fails on its watchdog, after twice its transfer count plus 400,000 core cycles.
