@@ -1,7 +1,7 @@
 Design review
 =============
 
-The plan was reviewed twice against the requirements alone, by working concrete cases through it. Each finding below has its failing case, its severity, the fix that the specification now carries, and the test or run that covers it. Findings R1 to R12 come from the first round and P1 to P5 from the second.
+The plan was reviewed twice against the requirements alone, by working concrete cases through it. Each finding below has its failing case, its severity, the fix that the specification now carries, and the test or run that covers it. Findings R1 to R12 come from the first round and P1 to P5 from the second. A1 to A4 are later changes to the architecture, reviewed the same way against the reference model's loop-back tests and the first synthesis.
 
 .. list-table::
    :header-rows: 1
@@ -97,3 +97,23 @@ The plan was reviewed twice against the requirements alone, by working concrete 
      - medium
      - Eight stale bits per stream, one per window, all set on every return to search.
      - Bench run ``zigbee`` (dual-format stream, LE then 802.15.4 150 us apart)
+   * - A1
+     - The 64-entry output FIFO spends 4,964 flops, mostly on 48 reserved entries that only ever hold closing beats of two status bits.
+     - medium
+     - A 16-entry beat FIFO for headers and payload, and a closing slot per stream. A header waits for its stream's previous closing beat.
+     - Back-end unit bench (48 open frames with ``frame_tready`` low); bench run ``backpressure``
+   * - A2
+     - ``|Re| + |Im|`` varies by 41% with the phase of the correlation, more than the 2.5 dB between the access-address head and the preamble, so the head pattern fires inside the preamble.
+     - high
+     - Magnitude ``max + min/2``, and the head must beat the level of the window 8 symbols earlier at the strongest preamble phase.
+     - Model loop-back tests; bench runs ``le_coding``, ``strong_weak``
+   * - A3
+     - The boundary quadrant taken from ``X`` gives the phase at the window middle, so a residual offset ``delta`` misses the window-end phase by ``pi*delta*T``; at zero offset that is 90 degrees and the frame is lost.
+     - high
+     - The phase comes from the last block sum of pattern 17 in 11.25-degree steps, with the residual put into ``pending``.
+     - Model loop-back tests; bench run ``le_coding``
+   * - A4
+     - Setting all eight stale bits on every return to search lets a false 802.15.4 detection on an LE preamble wipe the stream's LE windows.
+     - medium
+     - Leaving a mode marks only the windows that it froze or that hold its abandoned preamble.
+     - Bench run ``zigbee`` (dual-format stream)

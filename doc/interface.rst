@@ -224,7 +224,7 @@ Detection events
 Output FIFO and its reserve
 ^^^^^^^^^^^^^^^^^^^^^^^^^^^
 
-Header and payload beats wait in a 16-entry beat FIFO. Closing beats take no entry: each stream has a closing slot, so every open frame always has room for its closing beat. A stream's closing beat leaves once none of its earlier beats is still waiting, ahead of the FIFO head, lowest tag first. Where several beats are produced in one cycle they are taken closing beats first, then headers, then payload beats.
+Header and payload beats wait in a 16-entry beat FIFO behind the output register, so at most 17 of them are held while ``frame_tready`` is low. Closing beats take no entry. Each stream has a closing slot instead, which holds the closing beat and its status, so every open frame always has room for its closing beat. A waiting closing beat becomes eligible once no earlier beat of its stream is left in the beat FIFO, and eligible closing beats are sent ahead of the FIFO head, lowest tag first. Where several beats are produced in one cycle they are taken closing beat first, then header, then payload beat. An entry freed in a cycle can be used from the next cycle.
 
 .. list-table::
    :header-rows: 1
@@ -233,14 +233,16 @@ Header and payload beats wait in a 16-entry beat FIFO. Closing beats take no ent
      - Admitted when
      - Otherwise
    * - Header
-     - The beat FIFO has a free entry and the stream has no closing beat waiting
-     - The frame is not opened, ``ABORTS`` counts, no beat of it is sent
+     - The beat FIFO has a free entry and the closing slot of the stream is empty
+     - The frame is not opened and ``ABORTS`` counts. No beat of the frame is sent.
    * - Payload
-     - The beat FIFO has a free entry
-     - The frame is aborted: later bytes are dropped and the closing beat carries status 2, ``ABORTS`` counts once for the frame
+     - The frame is open and not aborted, and the beat FIFO has a free entry
+     - The frame is aborted and ``ABORTS`` counts once. Its later payload beats are dropped, and its closing beat carries status 2.
    * - Closing
-     - Always (it uses its stream's slot)
+     - Always, into the slot of its stream
      -
+
+A header is refused while the closing beat of the previous frame of its stream still waits, because the new frame's beats could otherwise leave ahead of that closing beat. Payload and closing beats of a frame that was not opened are dropped and not counted. An aborted frame closes with status 2 whatever status its own closing beat carried.
 
 Configuration registers
 -----------------------
