@@ -276,17 +276,17 @@ The AHB-Lite slave on ``fabric_clk`` has zero-wait writes and one-wait reads. On
    * - 0x00C
      - ``THRESHOLD``
      - RW
-     - 0x0060_0060
+     - 0x0070_0070
      - [11:0] LE detection threshold, [27:16] 802.15.4 detection threshold (correlator magnitude)
    * - 0x010
      - ``SCALING``
      - RW
-     - 0x0000_0111
+     - 0x0000_0011
      - [1:0] LE chip shift, [5:4] 802.15.4 chip shift, [9:8] soft shift
    * - 0x014
      - ``LOOP_GAIN``
      - RW
-     - 0x000C_4244
+     - 0x000C_4723
      - [3:0] phase detector shift, [7:4] integral shift, [11:8] timing threshold, [15:12] 802.15.4 frequency step, [19:16] preamble timeout in symbols divided by 8
    * - 0x018
      - ``ACCESS_ADDRESS``

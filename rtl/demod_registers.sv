@@ -42,16 +42,16 @@ module demod_registers
 
   localparam config_t SETTINGS_RESET = '{
     stream_enable:         48'hFFFF_FFFF_FFFF,
-    le_threshold:          12'h060,
-    zigbee_threshold:      12'h060,
+    le_threshold:          12'h070,
+    zigbee_threshold:      12'h070,
     le_chip_shift:         2'd1,
     zigbee_chip_shift:     2'd1,
-    soft_shift:            2'd3,
-    phase_shift:           4'd4,
-    integral_shift:        4'd4,
-    timing_threshold:      4'd2,
+    soft_shift:            2'd0,
+    phase_shift:           4'd3,
+    integral_shift:        4'd2,
+    timing_threshold:      4'd7,
     zigbee_frequency_step: 4'd4,
-    preamble_timeout:      4'd4,
+    preamble_timeout:      4'd12,
     access_address:        32'h8E89_BED6,
     crc_init:              24'h55_5555
   };

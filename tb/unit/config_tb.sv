@@ -21,8 +21,8 @@ module config_tb;
   localparam logic [11:0] SAMPLE_COUNT     = 12'h038;
 
   localparam logic [31:0] RESET_VALUE [REGISTER_COUNT] = '{
-    32'h444D_0001, 32'hFFFF_FFFF, 32'h0000_FFFF, 32'h0060_0060, 32'h0000_0311,
-    32'h0004_4244, 32'h8E89_BED6, 32'h0055_5555, 32'h0, 32'h0,
+    32'h444D_0001, 32'hFFFF_FFFF, 32'h0000_FFFF, 32'h0070_0070, 32'h0000_0011,
+    32'h000C_4723, 32'h8E89_BED6, 32'h0055_5555, 32'h0, 32'h0,
     32'h0, 32'h0, 32'h0, 32'h0, 32'h0
   };
 
@@ -526,7 +526,7 @@ module config_tb;
       expect_read(THRESHOLD, 32'h0ABC_0DEF);
     end else begin
       ahb_read(SCALING, data);
-      check(data == 32'h0000_0311, $sformatf("first read after fabric reset gave %08h", data));
+      check(data == 32'h0000_0011, $sformatf("first read after fabric reset gave %08h", data));
       expect_read(TAG_ERRORS, 32'h0);
     end
     expect_config("configuration after fabric reset");

@@ -1,0 +1,340 @@
+import argparse
+import os
+import sys
+import time
+from concurrent.futures import ProcessPoolExecutor
+from dataclasses import dataclass, field
+
+import numpy as np
+
+import case_format
+import phy
+import transmitter
+from demod_model import BEAT_CLOSING, BEAT_HEADER
+from transmitter import Impairments
+
+CASES_DIRECTORY = os.path.join(os.path.dirname(os.path.abspath(__file__)), "..", "tests", "cases")
+LE_GAP = 150 * 16
+WORKERS = 4
+
+STATUS_NONE = None
+STATUS_LOST = 3
+
+
+@dataclass
+class Plan:
+    samples: int
+    seed: int
+    registers: dict = field(default_factory=dict)
+    events: list = field(default_factory=list)
+    streams: dict = field(default_factory=dict)
+    noise: dict = field(default_factory=dict)
+    open_at_reset: list = field(default_factory=list)
+    needs_configuration: list = field(default_factory=list)
+
+    def add(self, tag, packet, start, impairments, expect_status=0):
+        self.streams.setdefault(tag, []).append((packet, start, impairments, expect_status))
+        return start + packet.duration
+
+
+def payload(generator, length):
+    return bytes(generator.integers(0, 256, length).tolist())
+
+
+def le(generator, length, tag, spreading, **options):
+    return transmitter.le_coded_packet(payload(generator, length), tag, spreading, **options)
+
+
+def zigbee(generator, size, **options):
+    return transmitter.zigbee_packet(payload(generator, size), **options)
+
+
+def random_impairments(generator, frequency_range, amplitude=(250, 1400)):
+    return Impairments(float(generator.uniform(*amplitude)),
+                       float(generator.uniform(-frequency_range, frequency_range)),
+                       float(generator.uniform(0, 2 * np.pi)), float(generator.uniform(0, 1)),
+                       float(generator.uniform(-30, 30)))
+
+
+# CASES
+
+def case_basic():
+    generator = np.random.default_rng(101)
+    plan = Plan(samples=8000, seed=0x1F2E3D4C)
+    plan.add(40, zigbee(generator, 5), 60, Impairments(700, 38e3, 1.3, 0.1, -20))
+    plan.add(3, le(generator, 0, 3, 2), 150, Impairments(600, -14e3, 0.4, 0.25))
+    plan.add(22, le(generator, 1, 22, 2), 120, Impairments(450, 19e3, 2.2, 0.6, 15))
+    plan.add(9, zigbee(generator, 2), 2500, Impairments(500, -45e3, 4.0, 0.8))
+    for tag in (3, 22, 40, 9):
+        plan.noise[tag] = 120
+    return plan
+
+
+def case_workload():
+    generator = np.random.default_rng(202)
+    plan = Plan(samples=9600, seed=0x6A09E667)
+
+    # 802.15.4, two short frames on some streams
+    zigbee_tags = [40, 41, 42, 43, 44, 45, 46, 47, 4, 14, 24, 34]
+    for index, tag in enumerate(zigbee_tags):
+        start = 60 + 90 * index
+        if index % 3 == 0:
+            end = plan.add(tag, zigbee(generator, 0), start, random_impairments(generator, 45e3))
+            plan.add(tag, zigbee(generator, 0), end + 300, random_impairments(generator, 45e3))
+        else:
+            length = [1, 4, 6, 8, 2, 7, 3, 5][index % 8]
+            plan.add(tag, zigbee(generator, length), start, random_impairments(generator, 45e3))
+
+    # LE Coded S=2
+    le_tags = [0, 1, 2, 3, 5, 7, 8, 10, 11, 13, 16, 17, 20, 21, 23, 25, 27, 28, 31, 32, 36, 37, 9, 19, 29, 39]
+    for index, tag in enumerate(le_tags):
+        length = index % 5
+        start = 100 + 37 * index
+        plan.add(tag, le(generator, length, tag, 2), start, random_impairments(generator, 20e3))
+
+    for tag in range(phy.NUM_STREAMS):
+        packets = plan.streams.setdefault(tag, [])
+        if packets:
+            plan.noise[tag] = min(entry[2].amplitude for entry in packets) / 4
+        else:
+            plan.noise[tag] = float(generator.uniform(60, 160))
+    return plan
+
+
+def case_le_coding():
+    generator = np.random.default_rng(303)
+    plan = Plan(samples=22560, seed=0x3C6EF372)
+    address = 0x71764129
+    crc_init = 0x3A5C91
+    plan.registers = {0x018: address, 0x01C: crc_init}
+    options = {"access_address": address, "crc_init": crc_init}
+
+    # S=8 then an empty S=2 PDU after the interframe space
+    end = plan.add(8, le(generator, 1, 8, 8, **options), 100, Impairments(650, 12e3, 0.9, 0.3, 10))
+    plan.add(8, le(generator, 0, 8, 2, **options), end + LE_GAP, Impairments(650, 12e3, 2.7, 0.3, 10))
+
+    # strong then weak
+    end = plan.add(17, le(generator, 2, 17, 2, **options), 150, Impairments(1800, 16e3, 0.5, 0.4, 20))
+    plan.add(17, le(generator, 1, 17, 2, **options), end + LE_GAP, Impairments(70, -8e3, 3.9, 0.8, -15))
+
+    # LE then 802.15.4 on a dual-format stream
+    end = plan.add(24, le(generator, 1, 24, 2, **options), 200, Impairments(600, -18e3, 1.4, 0.45))
+    plan.add(24, zigbee(generator, 3), end + LE_GAP, Impairments(600, 35e3, 0.2, 0.15))
+
+    # CRC error, foreign access address, early 802.15.4 frame
+    plan.add(33, le(generator, 3, 33, 2, crc_error=True, **options), 1000, Impairments(550, 5e3, 3.3, 0.5),
+             expect_status=1)
+    plan.add(35, le(generator, 2, 35, 2, crc_init=crc_init), 400, Impairments(700, -6e3, 4.4, 0.2),
+             expect_status=STATUS_NONE)
+    plan.add(41, zigbee(generator, 1), 60, Impairments(600, 20e3, 2.1, 0.6))
+
+    for tag in plan.streams:
+        plan.noise[tag] = 130
+    plan.noise[17] = 20
+    return plan
+
+
+def case_strong_weak():
+    generator = np.random.default_rng(404)
+    plan = Plan(samples=10200, seed=0xA54FF53A)
+
+    # strong then weak 802.15.4 on one stream
+    end = plan.add(45, zigbee(generator, 2), 60, Impairments(1900, -30e3, 1.1, 0.5))
+    plan.add(45, zigbee(generator, 0), end + 800, Impairments(45, 20e3, 5.5, 0.9))
+    plan.noise[45] = 20
+
+    # offsets near the ends of the acquisition range
+    for tag, frequency in ((41, 50e3), (47, -50e3), (14, 48e3), (42, -47e3)):
+        plan.add(tag, zigbee(generator, 6), 300 + 40 * (tag % 8), Impairments(600, frequency, 2.0, 0.2, 30))
+        plan.noise[tag] = 150
+    for tag, frequency in ((6, 25e3), (33, -25e3)):
+        plan.add(tag, le(generator, 1, tag, 2), 500, Impairments(600, frequency, 1.7, 0.6, -20))
+        plan.noise[tag] = 150
+    return plan
+
+
+def case_zigbee():
+    generator = np.random.default_rng(505)
+    plan = Plan(samples=8320, seed=0x510E527F)
+    plan.registers = {0x008: 0x0000BFFF}
+    for index, tag in enumerate(range(40, 48)):
+        length = [2, 6, 7, 4, 5, 1, 6, 3][index]
+        start = 60 + 40 * index
+        status = 1 if tag == 43 else 0
+        impairments = random_impairments(generator, 50e3)
+        plan.noise[tag] = impairments.amplitude / 4
+        if tag == 44:
+            # The PHR announces more than is sent and the stream is quiet after it, so the frame
+            # ends on signal lost.
+            packet = zigbee(generator, length, length=length + 8)
+            status = STATUS_LOST
+            plan.noise[tag] = 8
+        else:
+            packet = zigbee(generator, length, fcs_error=tag == 43)
+        plan.add(tag, packet, start, impairments, expect_status=STATUS_NONE if tag == 46 else status)
+
+    for index, tag in enumerate((4, 9, 14, 19, 24, 29, 34, 39)):
+        start = 200 + 60 * index
+        impairments = random_impairments(generator, 50e3)
+        plan.add(tag, zigbee(generator, [1, 3, 2, 5, 4, 2, 6, 3][index]), start, impairments)
+        plan.noise[tag] = impairments.amplitude / 4
+    return plan
+
+
+def case_aligned():
+    generator = np.random.default_rng(608)
+    plan = Plan(samples=8200, seed=0x9B05688C)
+    for tag in range(phy.NUM_LE_STREAMS):
+        impairments = Impairments(float(generator.uniform(350, 900)), float(generator.uniform(-20e3, 20e3)),
+                                  float(generator.uniform(0, 2 * np.pi)), 0.0)
+        crc_error = tag == 17
+        plan.add(tag, le(generator, tag % 3, tag, 2, crc_error=crc_error), 160, impairments,
+                 expect_status=1 if crc_error else 0)
+        plan.noise[tag] = 100
+    plan.add(40, zigbee(generator, 2), 60, Impairments(600, -12e3, 0.8, 0.3))
+    plan.noise[40] = 100
+    return plan
+
+
+def case_reset_core():
+    generator = np.random.default_rng(707)
+    reset_sample = 3200
+    plan = Plan(samples=10720, seed=0x1F83D9AB)
+    address = 0x5A3C96E1
+    plan.registers = {0x004: 0xFFFFFFFE, 0x00C: 0x00500060, 0x018: address}
+    plan.events = [(reset_sample * phy.NUM_STREAMS, "core_reset")]
+
+    # open at the reset
+    plan.add(40, zigbee(generator, 12), 60, Impairments(600, 25e3, 0.7, 0.3), expect_status=STATUS_NONE)
+    plan.add(42, zigbee(generator, 9), 200, Impairments(600, -40e3, 2.9, 0.6), expect_status=STATUS_NONE)
+    plan.add(5, le(generator, 0, 5, 2, access_address=address), 100, Impairments(600, 10e3, 4.1, 0.2),
+             expect_status=STATUS_NONE)
+    plan.open_at_reset = [40, 42]
+
+    # The access address and the lower 802.15.4 threshold are needed right after the reset.
+    plan.add(6, le(generator, 0, 6, 2, access_address=address), reset_sample + 20,
+             Impairments(600, -15e3, 3.3, 0.7))
+    plan.add(43, zigbee(generator, 2), reset_sample + 10, Impairments(20, -15e3, 5.6, 0.4))
+    plan.add(45, zigbee(generator, 4), reset_sample + 300, Impairments(600, 40e3, 0.3, 0.9))
+    plan.needs_configuration = [6, 43]
+    for tag in (40, 42, 5, 6, 45):
+        plan.noise[tag] = 120
+    plan.noise[43] = 20
+    return plan
+
+
+def case_backpressure():
+    generator = np.random.default_rng(809)
+    plan = Plan(samples=8320, seed=0x7F3A91C5)
+    tags = list(range(40, 48)) + [4, 9, 14, 19, 24, 29, 34, 39]
+    for index, tag in enumerate(tags):
+        impairments = random_impairments(generator, 45e3, amplitude=(400, 1200))
+        plan.add(tag, zigbee(generator, 7), 40 + 20 * index, impairments)
+        plan.noise[tag] = impairments.amplitude / 4
+    return plan
+
+
+CASES = {
+    "basic": case_basic,
+    "workload": case_workload,
+    "le_coding": case_le_coding,
+    "strong_weak": case_strong_weak,
+    "zigbee": case_zigbee,
+    "aligned": case_aligned,
+    "reset_core": case_reset_core,
+    "backpressure": case_backpressure,
+}
+
+
+# BUILD AND CHECK
+
+def build(plan):
+    case = case_format.Case(registers=dict(plan.registers), transfers=plan.samples * phy.NUM_STREAMS,
+                            seed=plan.seed, events=list(plan.events))
+    for tag in sorted(plan.streams):
+        signal = transmitter.StreamSignal(plan.samples)
+        for packet, start, impairments, _ in plan.streams[tag]:
+            end = signal.add(packet, start, impairments)
+            assert end + 100 < plan.samples, "packet on stream %d runs past the case" % tag
+        case.offsets[tag] = len(case.samples)
+        case.samples += signal.samples(plan.noise.get(tag, 0.0), seed=plan.seed ^ (tag * 7919))
+    return case
+
+
+def check(plan, receiver):
+    problems = []
+    last_epoch = receiver.epoch
+    for tag, packets in sorted(plan.streams.items()):
+        frames = [frame for frame in receiver.frames if frame["tag"] == tag and frame["epoch"] == last_epoch]
+        expected = [entry for entry in packets if entry[3] is not STATUS_NONE]
+        if len(frames) != len(expected):
+            problems.append("stream %d: %d frames, %d expected" % (tag, len(frames), len(expected)))
+            continue
+        for frame, (packet, _, _, status) in zip(frames, expected):
+            if status == STATUS_LOST:
+                good = packet.frame_bytes.startswith(frame["bytes"])
+            else:
+                good = frame["bytes"] == packet.frame_bytes
+            if not good or frame["status"] != status:
+                problems.append("stream %d: frame %s status %d" % (tag, frame["bytes"].hex(), frame["status"]))
+
+    for frame in receiver.frames:
+        if frame["tag"] not in plan.streams:
+            problems.append("stream %d: frame on a stream without packets" % frame["tag"])
+
+    for tag in plan.open_at_reset:
+        kinds = [beat[2] for beat in receiver.beats if beat[0] == 0 and beat[1] == tag]
+        if BEAT_HEADER not in kinds or BEAT_CLOSING in kinds:
+            problems.append("stream %d: no frame open at the reset" % tag)
+    return problems
+
+
+def check_configuration_needed(plan, case):
+    # A core that came out of reset on the register reset values must lose these frames.
+    problems = []
+    if not plan.needs_configuration:
+        return problems
+    wrong = case_format.Case(registers=case.registers, transfers=case.transfers, seed=case.seed,
+                             offsets=case.offsets, samples=case.samples,
+                             events=case.events + [(transfer, "fabric_reset") for transfer, _ in case.events])
+    receiver = case_format.run_case(wrong)
+    for tag in plan.needs_configuration:
+        if any(frame["tag"] == tag and frame["epoch"] == receiver.epoch for frame in receiver.frames):
+            problems.append("stream %d: decoded without the programmed configuration" % tag)
+    return problems
+
+
+def make(name, output):
+    plan = CASES[name]()
+    case = build(plan)
+    started = time.time()
+    receiver = case_format.run_case(case)
+    elapsed = time.time() - started
+    problems = check(plan, receiver) + check_configuration_needed(plan, case)
+    case_format.write_case(os.path.join(output, name), case, receiver)
+    return name, len(receiver.frames), case.transfers, elapsed, problems
+
+
+def main(arguments):
+    parser = argparse.ArgumentParser(description="Write the test cases under tests/cases.")
+    parser.add_argument("names", nargs="*", help="cases to write (default: all)")
+    parser.add_argument("--output", default=CASES_DIRECTORY)
+    options = parser.parse_args(arguments)
+
+    names = options.names or list(CASES)
+    unknown = [name for name in names if name not in CASES]
+    if unknown:
+        parser.error("unknown case %s" % ", ".join(unknown))
+
+    failed = False
+    with ProcessPoolExecutor(max_workers=WORKERS) as pool:
+        for name, frames, transfers, elapsed, problems in pool.map(make, names, [options.output] * len(names)):
+            print("%-12s frames %3d  transfers %8d  model %6.1f s" % (name, frames, transfers, elapsed))
+            for problem in problems:
+                print("  %s" % problem)
+            failed |= bool(problems)
+    return 1 if failed else 0
+
+
+if __name__ == "__main__":
+    sys.exit(main(sys.argv[1:]))
