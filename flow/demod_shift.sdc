@@ -1,0 +1,55 @@
+# CLOCKS
+# Times are in ps and loads in fF, the units of the kit's Liberty.
+# In shift both clocks come from the tester at 100 MHz and in phase, so paths
+# between them are timed as synchronous.
+create_clock -name core_clk -period 10000 -waveform {0 5000} [get_ports core_clk]
+create_clock -name fabric_clk -period 10000 -waveform {0 5000} [get_ports fabric_clk]
+
+set_clock_uncertainty -setup 75 [all_clocks]
+set_clock_uncertainty -hold 10 [all_clocks]
+
+if {[info exists ::clock_tree_built] && $::clock_tree_built} {
+  set_propagated_clock [all_clocks]
+}
+
+# ON-CHIP VARIATION
+set_timing_derate -early 0.95 -cell_delay
+set_timing_derate -late 1.05 -cell_delay
+set_timing_derate -early 0.95 -net_delay
+set_timing_derate -late 1.05 -net_delay
+
+# The SRAM macros have a typical view only, so their delays take a 10% derate.
+set sram_cells [get_lib_cells {*/fakeregfile_64x64 */fakeregfile_128x64 */fakeram_256x64}]
+set_timing_derate -early 0.90 -cell_delay $sram_cells
+set_timing_derate -late 1.10 -cell_delay $sram_cells
+
+# MODE
+# Shift mode holds scan enable on, which also opens every clock gate.
+set_case_analysis 1 [get_ports scan_en]
+
+# PORTS
+set core_inputs [get_ports {core_rst_n sample_tvalid sample_tdata[*] frame_tready scan_in[*]}]
+set core_outputs [get_ports {sample_tready frame_tvalid frame_tlast frame_tdata[*] frame_tkeep[*] frame_tid[*] frame_tuser[*] scan_out[*]}]
+set fabric_inputs [get_ports {fabric_rst_n ahb_hsel ahb_hwrite ahb_hready ahb_haddr[*] ahb_htrans[*] ahb_hsize[*] ahb_hwdata[*]}]
+set fabric_outputs [get_ports {ahb_hrdata[*] ahb_hreadyout ahb_hresp irq}]
+
+set_driving_cell -lib_cell BUFx2_ASAP7_75t_R -pin Y [all_inputs]
+set_load 4 [get_ports {sample_tready scan_out[*]}]
+set_load 10 [get_ports {frame_tvalid frame_tlast frame_tdata[*] frame_tkeep[*] frame_tid[*] frame_tuser[*]}]
+set_load 10 $fabric_outputs
+
+source /opt/signoff/sdc.tcl
+set core_outside [at_mean_arrival core_clk]
+set fabric_outside [at_mean_arrival fabric_clk]
+
+# PORT BUDGETS
+# Every port gets 40% of the shift period on the clock of its own domain.
+set_input_delay {*}$core_outside -max 4000 $core_inputs
+set_input_delay {*}$core_outside -min 0 $core_inputs
+set_output_delay {*}$core_outside -max 4000 $core_outputs
+set_output_delay {*}$core_outside -min 0 $core_outputs
+
+set_input_delay {*}$fabric_outside -max 4000 $fabric_inputs
+set_input_delay {*}$fabric_outside -min 0 $fabric_inputs
+set_output_delay {*}$fabric_outside -max 4000 $fabric_outputs
+set_output_delay {*}$fabric_outside -min 0 $fabric_outputs

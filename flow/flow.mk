@@ -1,0 +1,103 @@
+NUM_CORES ?= 4
+FLOW_HOME ?= /opt/orfs/flow
+PLATFORM_DIR := $(FLOW_HOME)/platforms/asap7
+BUILD_DIR ?= build/demod
+PLACE_TIMING_DRIVEN ?= 1
+OPENROAD ?= openroad
+
+include flow/config.mk
+
+export NUM_CORES PLATFORM_DIR DONT_USE_CELLS PLACE_TIMING_DRIVEN BUILD_DIR DIE_WIDTH
+export SDC_FUNC := $(abspath flow/demod_func.sdc)
+HASH_DIR := $(BUILD_DIR)/hashes
+LOG_DIR := $(BUILD_DIR)/logs
+ORFS_WORK := $(abspath $(BUILD_DIR))/orfs
+
+# LIBRARIES
+SRAM_LEFS := $(foreach master,$(SRAM_MASTERS),$(PLATFORM_DIR)/lef/$(master).lef)
+SRAM_LIBS := $(foreach master,$(SRAM_MASTERS),$(PLATFORM_DIR)/lib/NLDM/$(master).lib)
+export LEF_FILES := $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef \
+  $(foreach vt,L SL R,$(PLATFORM_DIR)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef) $(SRAM_LEFS)
+export SLOW_LIB_FILES := $(foreach vt,LVT SLVT RVT,$(sort $(wildcard $(PLATFORM_DIR)/lib/NLDM/asap7sc7p5t_*_$(vt)_SS_nldm_2*.lib*))) \
+  $(SRAM_LIBS)
+
+# STAGES
+SYNTH_NETLIST := $(BUILD_DIR)/1_synth.v
+FLOORPLAN_DB := $(BUILD_DIR)/2_floorplan.odb
+PDN_DB := $(BUILD_DIR)/3_pdn.odb
+GPLACE_DB := $(BUILD_DIR)/4_gplace.odb
+DPLACE_DB := $(BUILD_DIR)/5_dplace.odb
+
+.PHONY: synth floorplan pdn place detail_place check_floorplan FORCE
+synth: $(SYNTH_NETLIST)
+floorplan: $(FLOORPLAN_DB)
+pdn: $(PDN_DB)
+place: $(GPLACE_DB)
+detail_place: $(DPLACE_DB)
+
+.DELETE_ON_ERROR:
+
+# STAGE INPUTS
+# A stage reruns when the content of one of its inputs, or a setting that
+# steers it, changes. Its hash file is rewritten only then, and the stage's
+# output depends on that file rather than on the inputs' dates.
+# Every hash target sets both variables, because a target-specific value is
+# otherwise inherited from the stage that asked for it.
+$(HASH_DIR)/synth.sha256: HASHED = flow/config.mk $(VERILOG_FILES) $(wildcard design.json)
+$(HASH_DIR)/synth.sha256: SETTINGS = $(VERILOG_FILES) $(DONT_USE_CELLS)
+$(HASH_DIR)/floorplan.sha256: HASHED = flow/floorplan.tcl flow/libraries.tcl $(SYNTH_NETLIST)
+$(HASH_DIR)/floorplan.sha256: SETTINGS = $(DIE_WIDTH) $(LEF_FILES) $(SLOW_LIB_FILES)
+$(HASH_DIR)/floorplan.sha256: $(SYNTH_NETLIST)
+$(HASH_DIR)/pdn.sha256: HASHED = flow/pdn.tcl $(FLOORPLAN_DB)
+$(HASH_DIR)/pdn.sha256: SETTINGS =
+$(HASH_DIR)/pdn.sha256: $(FLOORPLAN_DB)
+$(HASH_DIR)/place.sha256: HASHED = flow/place.tcl flow/libraries.tcl flow/reports.tcl $(SDC_FUNC) $(PDN_DB)
+$(HASH_DIR)/place.sha256: SETTINGS = $(SLOW_LIB_FILES) $(PLACE_TIMING_DRIVEN)
+$(HASH_DIR)/place.sha256: $(PDN_DB)
+$(HASH_DIR)/detail_place.sha256: HASHED = flow/detail_place.tcl flow/libraries.tcl flow/reports.tcl $(SDC_FUNC) $(GPLACE_DB)
+$(HASH_DIR)/detail_place.sha256: SETTINGS = $(SLOW_LIB_FILES)
+$(HASH_DIR)/detail_place.sha256: $(GPLACE_DB)
+
+$(HASH_DIR)/%.sha256: FORCE
+	@mkdir -p $(@D)
+	@{ sha256sum $(HASHED); echo '$(SETTINGS)'; } | sha256sum > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; echo "$* inputs changed"; fi
+
+# SYNTHESIS
+# ORFS's own dates are not trusted here: its synthesis is cleaned and rerun
+# whenever the hash changes.
+ORFS_MAKE = $(MAKE) -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=$(abspath flow/config.mk) \
+  WORK_HOME=$(ORFS_WORK) NUM_CORES=$(NUM_CORES) DONT_USE_CELLS='$(DONT_USE_CELLS)' \
+  VERILOG_FILES='$(abspath $(VERILOG_FILES))'
+
+$(SYNTH_NETLIST): $(HASH_DIR)/synth.sha256
+	@mkdir -p $(LOG_DIR)
+	@echo "ORFS synthesis, log in $(LOG_DIR)/1_synth.log"
+	@$(ORFS_MAKE) clean_synth > $(LOG_DIR)/1_synth.log 2>&1
+	@$(ORFS_MAKE) synth >> $(LOG_DIR)/1_synth.log 2>&1 || { tail -20 $(LOG_DIR)/1_synth.log; exit 1; }
+	cp $(ORFS_WORK)/results/asap7/demod/base/1_2_yosys.v $@
+	cp $(ORFS_WORK)/reports/asap7/demod/base/synth_stat.txt $(BUILD_DIR)/1_synth_stat.txt
+
+# OWN STAGES
+RUN_STAGE = $(OPENROAD) -exit -no_init -threads $(NUM_CORES) flow/$(2).tcl > $(LOG_DIR)/$(1).log 2>&1 \
+  || { tail -20 $(LOG_DIR)/$(1).log; exit 1; }
+
+$(FLOORPLAN_DB): $(HASH_DIR)/floorplan.sha256
+	@mkdir -p $(LOG_DIR)
+	$(call RUN_STAGE,2_floorplan,floorplan)
+
+$(PDN_DB): $(HASH_DIR)/pdn.sha256
+	$(call RUN_STAGE,3_pdn,pdn)
+
+$(GPLACE_DB): $(HASH_DIR)/place.sha256
+	$(call RUN_STAGE,4_gplace,place)
+
+$(DPLACE_DB): $(HASH_DIR)/detail_place.sha256
+	$(call RUN_STAGE,5_dplace,detail_place)
+
+# FLOORPLAN TARGETS
+# CHECKED_DB=$(GPLACE_DB) checks the design right after global placement.
+CHECKED_DB ?= $(DPLACE_DB)
+
+check_floorplan: $(CHECKED_DB)
+	PLACED_DB=$(CHECKED_DB) $(OPENROAD) -exit -no_init -threads $(NUM_CORES) scripts/check_floorplan.tcl
