@@ -12,6 +12,12 @@ package demod_pkg;
   localparam int WINDOW_BITS = 2 * CHIP_BITS * WINDOW_CHIPS;  // 192
   localparam int REVISIT_CYCLES = 48;
 
+  // CORRELATOR LATENCY
+  // Cycles from in_valid to out_valid of demod_correlator, which depend on FREQ_HYPOTHESES.
+  function automatic int correlator_latency(int hypotheses);
+    return (hypotheses == 2) ? 5 : (hypotheses == 4) ? 7 : 8;
+  endfunction
+
   // CONTEXT WORDS
   localparam int FRONT_BITS = 128;
   localparam int BACK_BITS = 64;
@@ -65,7 +71,7 @@ package demod_pkg;
 
   // CONTEXT WORD VIEWS
   // The mode in the back word selects the view of both words. The two front views share theta
-  // in bits [15:0], and the two back views share their first five fields at the top of the word.
+  // in bits [15:0], and the back views share their first five fields at the top of the word.
 
   typedef struct packed {
     logic signed [5:0] q;
@@ -93,34 +99,47 @@ package demod_pkg;
     logic [15:0]       theta;
   } front_track_t;
 
-  // back word [63:0] in SEARCH, LE_PREAMBLE and LE_TRACK
+  // back word [63:0] in SEARCH and LE_TRACK
   typedef struct packed {
     logic [1:0]         mode;
     logic [3:0]         sample_counter;
     logic signed [11:0] frequency;
     logic signed [7:0]  pending;
-    logic               front_clear;               // next sample reads the front word as cleared
-    logic [3:0]         completion_counter;        // c_done, or the locked phase in LE_PREAMBLE
+    logic               front_clear;               // next sample reads the front word as reset
+    logic [3:0]         completion_counter;        // c_done
     logic signed [3:0]  timing_integrator;
     logic               skip;
     logic [1:0]         quadrant;
     logic [2:0]         symbol_position;
-    logic               second_block;
-    logic               coding_known;
-    logic               coding_s2;
-    logic [11:0]        step_index;                // next step, or the symbol timer in LE_PREAMBLE
+    logic [1:0]         coding;                    // CODING_BLOCK1 to CODING_S2
+    logic [11:0]        step_index;                // next step
+    logic               length_known;
     logic [7:0]         length;
   } back_le_t;
 
-  // back word [63:8] in ZIGBEE_TRACK
+  // back word [63:7] in LE_PREAMBLE
   typedef struct packed {
     logic [1:0]         mode;
     logic [3:0]         sample_counter;
     logic signed [11:0] frequency;
-    logic [7:0]         early_magnitude;
+    logic signed [7:0]  pending;
+    logic               front_clear;
+    logic [1:0]         locked_phase;
+    logic [11:0]        timer;
+    logic [7:0]         peak;
+    logic [7:0]         aligned;
+  } back_preamble_t;
+
+  // back word [63:0] in ZIGBEE_TRACK
+  typedef struct packed {
+    logic [1:0]         mode;
+    logic [3:0]         sample_counter;
+    logic signed [11:0] frequency;
+    logic [7:0]         early;
     logic               front_clear;
     logic [1:0]         tracked_phase;
     logic signed [3:0]  timing_integrator;
+    logic [7:0]         peak;
     logic [4:0]         chip_count;
     logic [1:0]         state;
     logic [8:0]         symbol_count;
@@ -128,7 +147,13 @@ package demod_pkg;
   } back_zigbee_t;
 
   localparam int FRONT_SEARCH_BITS = $bits(front_search_t);
-  localparam int BACK_ZIGBEE_BITS = $bits(back_zigbee_t);
+  localparam int BACK_PREAMBLE_BITS = $bits(back_preamble_t);
+
+  // LE CODED BLOCK AND CODING
+  localparam logic [1:0] CODING_BLOCK1 = 2'd0;
+  localparam logic [1:0] CODING_UNKNOWN = 2'd1;     // block 2, S not yet known
+  localparam logic [1:0] CODING_S8 = 2'd2;
+  localparam logic [1:0] CODING_S2 = 2'd3;
 
   // 802.15.4 TRACKING STATES
   localparam logic [1:0] ZIGBEE_PREAMBLE = 2'd0;
