@@ -43,7 +43,7 @@ detail_place: $(DPLACE_DB)
 # output depends on that file rather than on the inputs' dates.
 # Every hash target sets both variables, because a target-specific value is
 # otherwise inherited from the stage that asked for it.
-$(HASH_DIR)/synth.sha256: HASHED = flow/config.mk $(VERILOG_FILES) $(wildcard design.json)
+$(HASH_DIR)/synth.sha256: HASHED = flow/config.mk $(VERILOG_FILES)
 $(HASH_DIR)/synth.sha256: SETTINGS = $(VERILOG_FILES) $(DONT_USE_CELLS)
 $(HASH_DIR)/floorplan.sha256: HASHED = flow/floorplan.tcl flow/libraries.tcl $(SYNTH_NETLIST)
 $(HASH_DIR)/floorplan.sha256: SETTINGS = $(DIE_WIDTH) $(LEF_FILES) $(SLOW_LIB_FILES)
@@ -89,8 +89,12 @@ $(FLOORPLAN_DB): $(HASH_DIR)/floorplan.sha256
 $(PDN_DB): $(HASH_DIR)/pdn.sha256
 	$(call RUN_STAGE,3_pdn,pdn)
 
+# A constraint that matches nothing is only a warning in OpenSTA, so the
+# placement log is searched for it.
 $(GPLACE_DB): $(HASH_DIR)/place.sha256
 	$(call RUN_STAGE,4_gplace,place)
+	@if grep -E 'WARNING STA-[0-9]+\].* not found' $(LOG_DIR)/4_gplace.log; then \
+	  echo "constraints match nothing; see $(LOG_DIR)/4_gplace.log"; rm -f $@; exit 1; fi
 
 $(DPLACE_DB): $(HASH_DIR)/detail_place.sha256
 	$(call RUN_STAGE,5_dplace,detail_place)

@@ -41,6 +41,36 @@ repair_design
 repair_timing -setup -repair_tns 100 -max_passes 5
 estimate_parasitics -placement
 
+# MACROS AND SUPPLIES
+# A macro that is not fixed, leaves the core or overlaps another, or a supply
+# net that does not reach every supply pin, stops the flow here.
+set block [ord::get_db_block]
+set core [$block getCoreArea]
+set macros {}
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] isBlock]} {
+    lappend macros $inst
+  }
+}
+foreach inst $macros {
+  set box [$inst getBBox]
+  if {[$inst getPlacementStatus] ne "FIRM" && [$inst getPlacementStatus] ne "LOCKED"} {
+    error "macro [$inst getName] is not fixed"
+  }
+  if {[$box xMin] < [$core xMin] || [$box yMin] < [$core yMin] || [$box xMax] > [$core xMax] || [$box yMax] > [$core yMax]} {
+    error "macro [$inst getName] lies outside the core"
+  }
+  foreach other $macros {
+    if {$other eq $inst} continue
+    set peer [$other getBBox]
+    if {[$box xMin] < [$peer xMax] && [$peer xMin] < [$box xMax] && [$box yMin] < [$peer yMax] && [$peer yMin] < [$box yMax]} {
+      error "macros [$inst getName] and [$other getName] overlap"
+    }
+  }
+}
+check_power_grid -net VDD
+check_power_grid -net VSS
+
 write_db $::env(BUILD_DIR)/4_gplace.odb
 
 # REPORTS

@@ -415,7 +415,12 @@ module demod_frame_assembler
           data_crc_value <= crc24_next;
           data_whitening <= whitening_next;
           data_bits <= {8'd0, data_bits[39:8]};
-          data_new_bytes[8*data_index +: 8] <= dewhitened;
+          // constant selects only, for the same reason as the traceback merge
+          for (int j = 0; j < 5; j++) begin
+            if (data_index == 3'(j)) begin
+              data_new_bytes[8*j +: 8] <= dewhitened;
+            end
+          end
           data_index <= data_index + 3'd1;
         end
       end

@@ -616,9 +616,15 @@ module demod_traceback
   logic [63:0] read_word;
   logic [63:0] merged_word;
 
+  // The lane is decoded with constant selects. Yosys turns a part-select written at a variable
+  // offset into a shift from a negative base, which Verilator reads back as lane 0.
   always_comb begin
     merged_word = read_word;
-    merged_word[8*tag_data.lane +: 8] = tag_data.new_byte;
+    for (int j = 0; j < 8; j++) begin
+      if (tag_data.lane == 3'(j)) begin
+        merged_word[8*j +: 8] = tag_data.new_byte;
+      end
+    end
   end
 
   always_ff @(posedge clk) begin

@@ -1,51 +1,74 @@
 #!/bin/bash
-# Runs every CI step, counts them, and fails only on a step that is neither passed nor listed open.
+# Runs every CI step in two lanes, counts them, and fails only on a step that is neither passed nor listed open.
 set -uo pipefail
 cd "$(dirname "$0")/.."
-NUM_CORES=${NUM_CORES:-8}
+FLOW_CORES=${FLOW_CORES:-8}
+CHECK_CORES=${CHECK_CORES:-6}
 mkdir -p build/ci
-passed=0
-failed=0
-open=0
+rm -f build/ci/*.result
 
 listed_open() {
   grep -Eq "^$1[[:space:]]" signoff/pending 2>/dev/null
 }
 
+# A step writes its verdict to build/ci/NAME.result: passed, open or failed.
 step() {
   local name=$1
   shift
   local log=build/ci/$name.log
   local start=$SECONDS
-  echo "ci: $name started"
+  local verdict
   if "$@" > "$log" 2>&1; then
-    echo "ci: $name passed ($((SECONDS - start)) s)"
-    passed=$((passed + 1))
+    verdict=passed
   elif listed_open "$name"; then
-    echo "ci: $name open, as signoff/pending lists ($((SECONDS - start)) s)"
-    tail -n 20 "$log"
-    open=$((open + 1))
+    verdict=open
   else
-    echo "ci: $name FAILED ($((SECONDS - start)) s)"
-    tail -n 40 "$log"
-    failed=$((failed + 1))
+    verdict=failed
   fi
+  echo "ci: $name $verdict ($((SECONDS - start)) s)"
+  if [ "$verdict" != passed ]; then
+    tail -n 30 "$log" | sed "s/^/ci: $name: /"
+  fi
+  echo "$verdict" > "build/ci/$name.result"
+  [ "$verdict" != failed ]
 }
 
-# signoff's verdict is its last line: PASS, OPEN and PARTIAL exit 0, FAIL and ERROR do not.
 signoff_step() {
-  signoff run signoff/demod.toml -j "$NUM_CORES" "$@"
+  signoff run signoff/demod.toml "$@"
 }
 
-step model_tests python3 -m pytest -q model
-step function signoff_step --only lock,design,bench,mutants --out build/ci/signoff_function
-step synthesis make synth NUM_CORES="$NUM_CORES"
-step floorplan make floorplan NUM_CORES="$NUM_CORES"
-step power_grid make pdn NUM_CORES="$NUM_CORES"
-step global_placement make place NUM_CORES="$NUM_CORES"
-step early_signoff signoff_step --early build/demod/4_gplace.odb --out build/ci/signoff_early
-step check_floorplan make check_floorplan_placed NUM_CORES="$NUM_CORES"
+# FUNCTION LANE
+function_lane() {
+  step model_tests python3 -m pytest -q model
+  step function signoff_step -j "$CHECK_CORES" --only lock,design,bench,mutants --out build/ci/signoff_function
+}
 
+# FLOW LANE
+# Each stage needs the one before it, so the lane stops at the first failure.
+flow_lane() {
+  step synthesis make synth NUM_CORES="$FLOW_CORES" &&
+  step floorplan make floorplan NUM_CORES="$FLOW_CORES" &&
+  step power_grid make pdn NUM_CORES="$FLOW_CORES" &&
+  step global_placement make place PLACE_TIMING_DRIVEN=0 NUM_CORES="$FLOW_CORES" &&
+  step early_signoff signoff_step -j "$FLOW_CORES" --early build/demod/4_gplace.odb --out build/ci/signoff_early &&
+  step check_floorplan make check_floorplan CHECKED_DB=build/demod/4_gplace.odb NUM_CORES="$FLOW_CORES"
+}
+
+function_lane &
+flow_lane &
+wait
+
+passed=0
+failed=0
+open=0
+for name in model_tests function synthesis floorplan power_grid global_placement early_signoff check_floorplan; do
+  verdict=$(cat "build/ci/$name.result" 2>/dev/null || echo failed)
+  case $verdict in
+    passed) passed=$((passed + 1)) ;;
+    open) open=$((open + 1)) ;;
+    *) failed=$((failed + 1)); echo "ci: $name did not pass" ;;
+  esac
+done
 echo "ci: $open open"
 echo "$passed passed, $failed failed"
 [ "$failed" -eq 0 ]
