@@ -42,7 +42,7 @@ Runs
      - strong_weak
      - one transfer a cycle
      - high 50% at random
-     - A strong packet followed by a weak one on one stream, and 802.15.4 offsets of both signs near 99 kHz (R3, P1, P3).
+     - A strong packet followed by a weak one on one stream, and offsets of both signs near the H = 2 range limits, about 50 kHz for 802.15.4 and 25 kHz for LE (R3, P3).
    * - ``zigbee``
      - zigbee
      - one transfer a cycle
@@ -69,14 +69,14 @@ Runs
      - high 90% at random
      - Tag and revisit errors, the interrupt causes and their clearing (R5).
    * - ``backpressure``
-     - aligned
+     - backpressure
      - one transfer a cycle
      - low from the start until three quarters of the way from the first header to the end
-     - Output FIFO full with frames open on many streams, reserve and abort rules (R8).
+     - Beat FIFO full with frames open on 16 streams, closing slots and abort rules (R8, A1).
 
 The IDs in the last column are the findings of the design review (Design review). One transfer a cycle is allowed by the port, because each stream still returns only every 48 transfers. The streams that a case leaves inactive carry the case's noise. The run's name selects its case and its timing. ``+case``, ``+case_dir`` (a case kept elsewhere), ``+transfers`` (a prefix of the case), ``+seed`` (the random timing), ``+release`` (the transfer count at which ``backpressure`` releases ``frame_tready``) and ``+failures`` override the defaults. A run stops at its first failure unless ``+failures`` allows more, which keeps failing runs short.
 
-Every microsecond of air time is 768 transfers, and an LE Coded header arrives about 380 us into a packet, so the cases are long and the runs are dominated by the design's own evaluation. The sign-off list runs ``workload`` on the first 384,000 of its 768,000 transfers, which still gives many whole 125-cycle periods and the first frames of both formats. Every other run takes its whole case.
+Every microsecond of air time is 768 transfers, and an LE Coded header arrives about 380 us into a packet, so the cases are long and the runs are dominated by the design's own evaluation. Every run takes its whole case. Together the nine runs take about 146 s of processor time, well over the 40 s that the sign-off tool suggests, because an LE Coded frame alone lasts at least 350,000 cycles and the RTL simulates at about 30,000 cycles a second.
 
 Checks on every run
 -------------------
@@ -139,7 +139,6 @@ What is not checked
 - A set and a clear of one ``IRQ_STATUS`` bit in the same cycle. The snapshot timing is not visible at the ports, so the collision cannot be placed on purpose.
 - The length of the in-flight window. Revisits are injected one to four cycles after the first transfer, where every pipeline budget keeps the context in flight, and a transfer 48 or more cycles later is checked by every run.
 - ``ahb_hsize`` and ``ahb_haddr[1:0]``, which the configuration port ignores. Only word transfers are issued.
-- That the first samples after a core reset run on the programmed configuration. This shows only where a case programs values other than the reset values and a packet begins right after the reset, and no case does both yet.
 - Disabled streams beyond what a case's configuration sets.
 - The cycle at which a beat leaves. Only the order within a tid and the beat contents are compared.
 - Scan, which has its own shift simulation.
