@@ -1,5 +1,5 @@
 source [file join [file dirname [info script]] libraries.tcl]
-read_db $::env(BUILD_DIR)/4_gplace.odb
+read_db $::env(BUILD_DIR)/4_scan.odb
 bar_cells
 read_sdc $::env(SDC_FUNC)
 source $::env(PLATFORM_DIR)/setRC.tcl

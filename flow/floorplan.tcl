@@ -28,10 +28,15 @@ set tap_master [[ord::get_db] findMaster TAPCELL_ASAP7_75t_L]
 set tap_distance 25.0
 set tap_share [expr {double([$tap_master getWidth]) / $dbu / $tap_distance}]
 
+# Every flop is counted at the size of the scan flop that replaces it in the
+# next stage, so the 46% holds for the design as it is placed.
 set cell_area 0.0
 set macro_area 0.0
 foreach inst [$block getInsts] {
   set master [$inst getMaster]
+  if {[regexp {^DFFHQNx(\d)(_ASAP7_75t_\w+)$} [$master getName] -> drive flavour]} {
+    set master [[ord::get_db] findMaster SDFHx$drive$flavour]
+  }
   set area [expr {double([$master getWidth]) * [$master getHeight] / $dbu / $dbu}]
   if {[$master isBlock]} {
     set macro_area [expr {$macro_area + $area}]

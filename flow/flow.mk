@@ -24,15 +24,19 @@ export SLOW_LIB_FILES := $(foreach vt,LVT SLVT RVT,$(sort $(wildcard $(PLATFORM_
 # STAGES
 SYNTH_NETLIST := $(BUILD_DIR)/1_synth.v
 FLOORPLAN_DB := $(BUILD_DIR)/2_floorplan.odb
+SCAN_DB := $(BUILD_DIR)/2_scan.odb
 PDN_DB := $(BUILD_DIR)/3_pdn.odb
 GPLACE_DB := $(BUILD_DIR)/4_gplace.odb
+STITCHED_DB := $(BUILD_DIR)/4_scan.odb
 DPLACE_DB := $(BUILD_DIR)/5_dplace.odb
 
-.PHONY: synth floorplan pdn place detail_place check_floorplan FORCE
+.PHONY: synth floorplan scan_swap pdn place scan_stitch detail_place check_floorplan check_scan FORCE
 synth: $(SYNTH_NETLIST)
 floorplan: $(FLOORPLAN_DB)
+scan_swap: $(SCAN_DB)
 pdn: $(PDN_DB)
 place: $(GPLACE_DB)
+scan_stitch: $(STITCHED_DB)
 detail_place: $(DPLACE_DB)
 
 .DELETE_ON_ERROR:
@@ -48,15 +52,21 @@ $(HASH_DIR)/synth.sha256: SETTINGS = $(VERILOG_FILES) $(DONT_USE_CELLS)
 $(HASH_DIR)/floorplan.sha256: HASHED = flow/floorplan.tcl flow/libraries.tcl $(SYNTH_NETLIST)
 $(HASH_DIR)/floorplan.sha256: SETTINGS = $(DIE_WIDTH) $(LEF_FILES) $(SLOW_LIB_FILES)
 $(HASH_DIR)/floorplan.sha256: $(SYNTH_NETLIST)
-$(HASH_DIR)/pdn.sha256: HASHED = flow/pdn.tcl $(FLOORPLAN_DB)
+$(HASH_DIR)/scan_swap.sha256: HASHED = flow/scan_swap.tcl $(FLOORPLAN_DB)
+$(HASH_DIR)/scan_swap.sha256: SETTINGS =
+$(HASH_DIR)/scan_swap.sha256: $(FLOORPLAN_DB)
+$(HASH_DIR)/pdn.sha256: HASHED = flow/pdn.tcl $(SCAN_DB)
 $(HASH_DIR)/pdn.sha256: SETTINGS =
-$(HASH_DIR)/pdn.sha256: $(FLOORPLAN_DB)
+$(HASH_DIR)/pdn.sha256: $(SCAN_DB)
 $(HASH_DIR)/place.sha256: HASHED = flow/place.tcl flow/libraries.tcl flow/reports.tcl $(SDC_FUNC) $(PDN_DB)
 $(HASH_DIR)/place.sha256: SETTINGS = $(SLOW_LIB_FILES) $(PLACE_TIMING_DRIVEN)
 $(HASH_DIR)/place.sha256: $(PDN_DB)
-$(HASH_DIR)/detail_place.sha256: HASHED = flow/detail_place.tcl flow/libraries.tcl flow/reports.tcl $(SDC_FUNC) $(GPLACE_DB)
+$(HASH_DIR)/scan_stitch.sha256: HASHED = flow/scan_stitch.tcl $(GPLACE_DB)
+$(HASH_DIR)/scan_stitch.sha256: SETTINGS =
+$(HASH_DIR)/scan_stitch.sha256: $(GPLACE_DB)
+$(HASH_DIR)/detail_place.sha256: HASHED = flow/detail_place.tcl flow/libraries.tcl flow/reports.tcl $(SDC_FUNC) $(STITCHED_DB)
 $(HASH_DIR)/detail_place.sha256: SETTINGS = $(SLOW_LIB_FILES)
-$(HASH_DIR)/detail_place.sha256: $(GPLACE_DB)
+$(HASH_DIR)/detail_place.sha256: $(STITCHED_DB)
 
 $(HASH_DIR)/%.sha256: FORCE
 	@mkdir -p $(@D)
@@ -86,6 +96,9 @@ $(FLOORPLAN_DB): $(HASH_DIR)/floorplan.sha256
 	@mkdir -p $(LOG_DIR)
 	$(call RUN_STAGE,2_floorplan,floorplan)
 
+$(SCAN_DB): $(HASH_DIR)/scan_swap.sha256
+	$(call RUN_STAGE,2_scan,scan_swap)
+
 $(PDN_DB): $(HASH_DIR)/pdn.sha256
 	$(call RUN_STAGE,3_pdn,pdn)
 
@@ -96,6 +109,9 @@ $(GPLACE_DB): $(HASH_DIR)/place.sha256
 	@if grep -E 'WARNING STA-[0-9]+\].* not found' $(LOG_DIR)/4_gplace.log; then \
 	  echo "constraints match nothing; see $(LOG_DIR)/4_gplace.log"; rm -f $@; exit 1; fi
 
+$(STITCHED_DB): $(HASH_DIR)/scan_stitch.sha256
+	$(call RUN_STAGE,4_scan,scan_stitch)
+
 $(DPLACE_DB): $(HASH_DIR)/detail_place.sha256
 	$(call RUN_STAGE,5_dplace,detail_place)
 
@@ -105,3 +121,8 @@ CHECKED_DB ?= $(DPLACE_DB)
 
 check_floorplan: $(CHECKED_DB)
 	PLACED_DB=$(CHECKED_DB) $(OPENROAD) -exit -no_init -threads $(NUM_CORES) scripts/check_floorplan.tcl
+
+# SCAN TARGETS
+# CHECKED_DB=$(STITCHED_DB) checks the chains right after stitching.
+check_scan: $(CHECKED_DB)
+	PLACED_DB=$(CHECKED_DB) $(OPENROAD) -exit -no_init -threads $(NUM_CORES) scripts/check_scan.tcl

@@ -1,5 +1,5 @@
 set_thread_count $::env(NUM_CORES)
-read_db $::env(BUILD_DIR)/2_floorplan.odb
+read_db $::env(BUILD_DIR)/2_scan.odb
 
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]

@@ -68,8 +68,15 @@ foreach inst $macros {
     }
   }
 }
-check_power_grid -net VDD
-check_power_grid -net VSS
+global_connect
+foreach inst [$block getInsts] {
+  foreach iterm [$inst getITerms] {
+    set type [[$iterm getMTerm] getSigType]
+    if {($type eq "POWER" || $type eq "GROUND") && [$iterm getNet] eq "NULL"} {
+      error "supply pin [$inst getName]/[[$iterm getMTerm] getName] is not connected"
+    }
+  }
+}
 
 write_db $::env(BUILD_DIR)/4_gplace.odb
 

@@ -1,5 +1,5 @@
 set build [expr {[info exists ::env(BUILD_DIR)] ? $::env(BUILD_DIR) : "build/demod"}]
-set floorplan_db [expr {[info exists ::env(FLOORPLAN_DB)] ? $::env(FLOORPLAN_DB) : "$build/2_floorplan.odb"}]
+set floorplan_db [expr {[info exists ::env(FLOORPLAN_DB)] ? $::env(FLOORPLAN_DB) : "$build/2_scan.odb"}]
 set placed_db [expr {[info exists ::env(PLACED_DB)] ? $::env(PLACED_DB) : "$build/5_dplace.odb"}]
 set flow_dir [file normalize [file join [file dirname [info script]] .. flow]]
 
@@ -57,7 +57,7 @@ proc check_utilization {block} {
   set core [$block getCoreArea]
   set utilization [expr {100 * $used / ([microns $block [$core dx]] * [microns $block [$core dy]])}]
   item utilization [expr {abs($utilization - $target_utilization) <= 1}] \
-    [format "%.2f%% of the core at the floorplan (target %.0f +/- 1)" $utilization $target_utilization]
+    [format "%.2f%% of the core with scan flops, before placement (target %.0f +/- 1)" $utilization $target_utilization]
 }
 
 proc check_settings {flow_dir} {

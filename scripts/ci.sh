@@ -51,7 +51,9 @@ flow_lane() {
   step power_grid make pdn NUM_CORES="$FLOW_CORES" &&
   step global_placement make place PLACE_TIMING_DRIVEN=0 NUM_CORES="$FLOW_CORES" &&
   step early_signoff signoff_step -j "$FLOW_CORES" --early build/demod/4_gplace.odb --out build/ci/signoff_early &&
-  step check_floorplan make check_floorplan CHECKED_DB=build/demod/4_gplace.odb NUM_CORES="$FLOW_CORES"
+  step check_floorplan make check_floorplan CHECKED_DB=build/demod/4_gplace.odb NUM_CORES="$FLOW_CORES" &&
+  step scan_stitch make scan_stitch NUM_CORES="$FLOW_CORES" &&
+  step check_scan make check_scan CHECKED_DB=build/demod/4_scan.odb NUM_CORES="$FLOW_CORES"
 }
 
 function_lane &
@@ -61,7 +63,7 @@ wait
 passed=0
 failed=0
 open=0
-for name in model_tests function synthesis floorplan power_grid global_placement early_signoff check_floorplan; do
+for name in model_tests function synthesis floorplan power_grid global_placement early_signoff check_floorplan scan_stitch check_scan; do
   verdict=$(cat "build/ci/$name.result" 2>/dev/null || echo failed)
   case $verdict in
     passed) passed=$((passed + 1)) ;;

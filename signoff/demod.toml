@@ -36,6 +36,11 @@ ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan chains are stitched after placement, and scan_en is low in functional mode"
 
+[[allow]]
+what = "latch"
+names = ["scan_lockup_*"]
+reason = "lockup latches where a scan chain passes between core_clk and fabric_clk flops"
+
 # PORT BUDGETS THE LIMITS LEAVE OPEN
 # Each reset arrives with its own interface's budget, scan ports share the
 # sample stream's in functional mode, and shift mode gives every port 40% of
