@@ -9,12 +9,22 @@ Testbench
 The testbench has three parts:
 
 - ``demod_tb`` holds the design once as ``dut``, generates the clocks and resets, drives the sample stream, monitors the frame stream and runs the checks at the end.
-- ``ahb_master`` is a single-word AHB-Lite master on ``fabric_clk`` with write, read and check tasks. It can issue a write and a read back to back, which the first accesses after each reset use. ``ahb_hready`` is looped back from ``ahb_hreadyout``.
+- ``ahb_master`` is a single-word AHB-Lite master on ``fabric_clk`` with write, read and check tasks. It can issue a write and a read back to back, which the first accesses after each reset use, and it drives the transfers that the slave must ignore. ``ahb_hready`` is looped back from ``ahb_hreadyout``, except in the cycles where the master holds it low to stand for another slave's wait state.
 - ``demod_tb_pkg`` holds the register map, the beat format, the noise generator and the failure report.
 
-``core_clk`` takes its period from ``+period_ns`` (1.0 ns if absent). ``fabric_clk`` runs at 2.5 ns and starts 0.37 ns late, so at the 1.0 ns core period no edge of one clock ever meets an edge of the other. Every input is driven at a falling edge and every output is sampled there, which avoids races with the design's rising edges in RTL and in zero-delay netlists alike.
+``core_clk`` takes its period from ``+period_ns`` (1.0 ns if absent). ``fabric_clk`` runs at 2.5 ns, or 3.0 ns in ``aligned``, and starts 0.37 ns late, so at the 1.0 ns core period no edge of one clock ever meets an edge of the other. Every input is driven at a falling edge and every output is sampled there, which avoids races with the design's rising edges in RTL and in zero-delay netlists alike.
 
-At start-up both resets are held for eight fabric cycles. The fabric reset is released first. Every register must then read its reset value, and the case's configuration is written while the core is still in reset, so the configuration reload after the core reset carries the programmed values. The first transfer is presented from the first core cycle after release, before ``sample_tready`` rises.
+The configuration handshake locks to the clock ratio. At 2.5 ns the core always takes the held copy after the fabric edge that follows its load, and at 3.0 ns always before that edge. We run ``aligned`` at 3.0 ns so that both cases are covered, because a held copy that changes on that edge would otherwise go unseen.
+
+At start-up both resets are held for eight fabric cycles. The fabric reset is released first, and every register must then read its reset value. The RW registers are walked through four patterns (all ones, all zeros, 0xAAAA_AAAA and 0x5555_5555). Each value carries the register's index in every byte, and all registers are read back after all are written, so a write that lands at the wrong address shows.
+
+Transfers that must have no effect follow:
+
+- An IDLE and a BUSY write with ``ahb_hsel`` high.
+- A NONSEQ write with ``ahb_hsel`` low, as for another slave.
+- IDLE writes with ``ahb_hsel`` high to changing addresses while another slave holds ``ahb_hready`` low. A read then presents its address during the same wait and is taken when ``ahb_hready`` rises.
+
+New data is on ``ahb_hwdata`` in the cycle after each write. None of the ignored transfers may get a wait state, ``ahb_hreadyout`` must stay high while the other slave waits, and the registers must keep their values. The reset values are then restored, and the case's configuration is written while the core is still in reset, so the configuration reload after the core reset carries the programmed values. The first transfer is presented from the first core cycle after release, before ``sample_tready`` rises.
 
 Runs
 ----
@@ -37,7 +47,7 @@ Runs
      - le_coding
      - one transfer a cycle
      - always high
-     - S=8 and S=2 frames back to back on one stream, an empty PDU, and a second frame 150 us after the first ends (R1, R2, P1, P2).
+     - S=8 and S=2 frames back to back on one stream, an empty PDU, and a second frame 150 us after the first ends (R1, R2, P1, P2). Payloads of 5 and 6 bytes leave six and seven bytes staged for the final flush, and a weak S=2 packet sits near the decoding limit.
    * - ``strong_weak``
      - strong_weak
      - one transfer a cycle
@@ -52,7 +62,7 @@ Runs
      - aligned
      - one transfer a cycle
      - always high
-     - 40 LE streams at S=2 stepping in the same round, the worst load on the traceback port (R6).
+     - 40 LE streams at S=2 stepping in the same round, the worst load on the traceback port (R6). The case programs odd thresholds and its own ``SCALING`` and preamble timeout, and two weak 802.15.4 frames sit near the programmed threshold. The fabric clock runs at 3.0 ns.
    * - ``core_reset``
      - reset_core
      - 90% of cycles at random
@@ -74,9 +84,9 @@ Runs
      - low from the start until three quarters of the way from the first header to the end
      - Beat FIFO full with frames open on 16 streams, closing slots and abort rules (R8, A1).
 
-The IDs in the last column are the findings of the design review (Design review). One transfer a cycle is allowed by the port, because each stream still returns only every 48 transfers. The streams that a case leaves inactive carry the case's noise. The run's name selects its case and its timing. ``+case``, ``+case_dir`` (a case kept elsewhere), ``+transfers`` (a prefix of the case), ``+seed`` (the random timing), ``+release`` (the transfer count at which ``backpressure`` releases ``frame_tready``) and ``+failures`` override the defaults. A run stops at its first failure unless ``+failures`` allows more, which keeps failing runs short.
+The IDs in the last column are the findings of the design review (Design review). One transfer a cycle is allowed by the port, because each stream still returns only every 48 transfers. The streams that a case leaves inactive carry the case's noise. The run's name selects its case and its timing. ``+case``, ``+case_dir`` (a case kept elsewhere), ``+transfers`` (a prefix of the case), ``+seed`` (the random timing), ``+fabric_period_ns`` (the fabric clock), ``+release`` (the transfer count at which ``backpressure`` releases ``frame_tready``) and ``+failures`` override the defaults. A run stops at its first failure unless ``+failures`` allows more, which keeps failing runs short.
 
-Every microsecond of air time is 768 transfers, and an LE Coded header arrives about 380 us into a packet, so the cases are long and the runs are dominated by the design's own evaluation. Every run takes its whole case. Together the nine runs take about 146 s of processor time, well over the 40 s that the sign-off tool suggests, because an LE Coded frame alone lasts at least 350,000 cycles and the RTL simulates at about 30,000 cycles a second.
+Every microsecond of air time is 768 transfers, and an LE Coded header arrives about 380 us into a packet, so the cases are long and the runs are dominated by the design's own evaluation. Every run takes its whole case. Together the nine runs take about 170 s of processor time, well over the 40 s that the sign-off tool suggests, because an LE Coded frame alone lasts at least 350,000 cycles and the RTL simulates at about 30,000 cycles a second.
 
 Checks on every run
 -------------------

@@ -118,19 +118,23 @@ def case_le_coding():
     plan.add(17, le(generator, 1, 17, 2, **options), end + LE_GAP, Impairments(70, -8e3, 3.9, 0.8, -15))
 
     # LE then 802.15.4 on a dual-format stream
-    end = plan.add(24, le(generator, 1, 24, 2, **options), 200, Impairments(600, -18e3, 1.4, 0.45))
+    end = plan.add(24, le(generator, 5, 24, 2, **options), 200, Impairments(600, -18e3, 1.4, 0.45))
     plan.add(24, zigbee(generator, 3), end + LE_GAP, Impairments(600, 35e3, 0.2, 0.15))
 
     # CRC error, foreign access address, early 802.15.4 frame
-    plan.add(33, le(generator, 3, 33, 2, crc_error=True, **options), 1000, Impairments(550, 5e3, 3.3, 0.5),
+    plan.add(33, le(generator, 6, 33, 2, crc_error=True, **options), 1000, Impairments(550, 5e3, 3.3, 0.5),
              expect_status=1)
     plan.add(35, le(generator, 2, 35, 2, crc_init=crc_init), 400, Impairments(700, -6e3, 4.4, 0.2),
              expect_status=STATUS_NONE)
     plan.add(41, zigbee(generator, 1), 60, Impairments(600, 20e3, 2.1, 0.6))
 
+    # weak S=2 packet near the decoding limit
+    plan.add(27, le(generator, 2, 27, 2, **options), 1544, Impairments(47, 6e3, 0.9, 0.18, 9))
+
     for tag in plan.streams:
         plan.noise[tag] = 130
     plan.noise[17] = 20
+    plan.noise[27] = 28
     return plan
 
 
@@ -184,6 +188,10 @@ def case_zigbee():
 def case_aligned():
     generator = np.random.default_rng(608)
     plan = Plan(samples=8200, seed=0x9B05688C)
+
+    # The thresholds are odd, so the lowest magnitude bit decides some detections.
+    plan.registers = {0x00C: 0x0041006F, 0x010: 0x00000112, 0x014: 0x000D4723}
+
     for tag in range(phy.NUM_LE_STREAMS):
         impairments = Impairments(float(generator.uniform(350, 900)), float(generator.uniform(-20e3, 20e3)),
                                   float(generator.uniform(0, 2 * np.pi)), 0.0)
@@ -193,6 +201,13 @@ def case_aligned():
         plan.noise[tag] = 100
     plan.add(40, zigbee(generator, 2), 60, Impairments(600, -12e3, 0.8, 0.3))
     plan.noise[40] = 100
+
+    # weak 802.15.4 frames with all-ones payloads near the programmed threshold
+    for tag, size, start, impairments, noise in (
+            (42, 6, 93, Impairments(11, 30e3, 3.9, 0.29, -16), 13),
+            (47, 4, 373, Impairments(12, -24e3, 0.4, 0.71, 11), 22)):
+        plan.add(tag, transmitter.zigbee_packet(bytes([0xFF] * size)), start, impairments)
+        plan.noise[tag] = noise
     return plan
 
 

@@ -8,13 +8,12 @@ module ahb_master (
   output logic [31:0] hwdata,
   input  logic [31:0] hrdata,
   input  logic        hreadyout,
-  input  logic        hresp
+  input  logic        hresp,
+  output logic        other_wait               // another slave holds hready low
 );
 
   import demod_tb_pkg::*;
 
-  localparam logic [1:0] HTRANS_IDLE   = 2'b00;
-  localparam logic [1:0] HTRANS_NONSEQ = 2'b10;
   localparam int OPERATIONS = 4;
   localparam int WAIT_LIMIT = 64;
 
@@ -35,6 +34,7 @@ module ahb_master (
     hwrite      = 1'b0;
     hsize       = 3'b010;
     hwdata      = '0;
+    other_wait  = 1'b0;
   end
 
   // BUS OWNERSHIP
@@ -133,6 +133,53 @@ module ahb_master (
     read(address, value);
     if ((value & mask) !== (expected & mask))
       fail($sformatf("%s read %08h, expected %08h (mask %08h)", name, value, expected, mask));
+  endtask
+
+  // TRANSFERS WITH NO EFFECT
+  // An address phase that the slave must ignore, then a cycle with data on hwdata. Neither
+  // cycle may get a wait state.
+  task automatic ignored_write(input logic [11:0] address, input logic [31:0] data,
+                               input logic select, input logic [1:0] transfer, input string name);
+    acquire();
+    @(negedge hclk);
+    hsel   = select;
+    htrans = transfer;
+    hwrite = 1'b1;
+    haddr  = address;
+    @(negedge hclk);
+    hsel   = 1'b0;
+    htrans = HTRANS_IDLE;
+    hwrite = 1'b0;
+    hwdata = data;
+    if (hreadyout !== 1'b1) fail($sformatf("ahb_hreadyout low after %s", name));
+    @(negedge hclk);
+    if (hreadyout !== 1'b1) fail($sformatf("ahb_hreadyout low after the data phase of %s", name));
+    release_bus();
+  endtask
+
+  // IDLE writes to changing addresses while another slave holds hready low, then a read whose
+  // address phase waits for hready. The slave must take none of the IDLE writes, keep
+  // ahb_hreadyout high during the wait, and answer the read as usual once hready rises.
+  task automatic ignored_while_waiting(input logic [11:0] address, input logic [31:0] data,
+                                       input int cycles, output logic [31:0] value);
+    acquire();
+    @(negedge hclk);
+    other_wait = 1'b1;
+    for (int cycle = 0; cycle < cycles; cycle++) begin
+      hsel   = 1'b1;
+      htrans = cycle < cycles - 2 ? HTRANS_IDLE : HTRANS_NONSEQ;
+      hwrite = cycle < cycles - 2;
+      haddr  = address + 12'(cycle < cycles - 2 ? 4 * (cycle % 2) : 0);
+      hwdata = data ^ 32'(cycle);
+      @(negedge hclk);
+      if (hreadyout !== 1'b1) fail("ahb_hreadyout low during another slave's wait state");
+    end
+    other_wait = 1'b0;
+    op_write[0]   = 1'b0;
+    op_address[0] = address;
+    execute(1);
+    value = op_rdata[0];
+    release_bus();
   endtask
 
   // Back to back write and read, entered at a falling edge by a caller that owns the bus.

@@ -12,13 +12,13 @@ module demod_tb;
   localparam int  READY_DEADLINE      = 200;      // core cycles from core reset release to sample_tready
   localparam int  SNAPSHOT_CYCLES     = 120;      // fabric cycles for a counter snapshot to settle
   localparam int  REVISIT_DISTANCE    = 4;
-  localparam real FABRIC_PERIOD_NS    = 2.5;
 
   typedef enum {GAPS_NONE, GAPS_WORKLOAD, GAPS_RANDOM} gap_mode_t;
   typedef enum {READY_ALWAYS, READY_RANDOM, READY_BURSTS} ready_mode_t;
 
   // CLOCKS AND RESETS
   real  core_period_ns = 1.0;
+  real  fabric_period_ns = 2.5;
   real  fabric_offset_ns = 0.37;
   logic core_clk = 1'b0;
   logic fabric_clk = 1'b0;
@@ -82,8 +82,9 @@ module demod_tb;
     .scan_out      (scan_out)
   );
 
-  // Single slave on the bus, so hready is its own hreadyout.
-  assign ahb_hready = ahb_hreadyout;
+  // The bench stands for the only other slave, so hready is hreadyout unless that slave waits.
+  logic other_wait;
+  assign ahb_hready = ahb_hreadyout && !other_wait;
 
   ahb_master u_ahb (
     .hclk      (fabric_clk),
@@ -95,10 +96,12 @@ module demod_tb;
     .hwdata    (ahb_hwdata),
     .hrdata    (ahb_hrdata),
     .hreadyout (ahb_hreadyout),
-    .hresp     (ahb_hresp)
+    .hresp     (ahb_hresp),
+    .other_wait (other_wait)
   );
 
   // RUN SETTINGS
+  bit          run_selected = 1'b0;
   string       test_name;
   string       case_name;
   string       case_dir;
@@ -202,8 +205,9 @@ module demod_tb;
 
   initial begin
     if (!$value$plusargs("fabric_offset_ns=%f", fabric_offset_ns)) fabric_offset_ns = 0.37;
+    wait (run_selected);
     #(fabric_offset_ns);
-    forever #(FABRIC_PERIOD_NS / 2.0) fabric_clk = ~fabric_clk;
+    forever #(fabric_period_ns / 2.0) fabric_clk = ~fabric_clk;
   end
 
   // Inputs change only at falling edges, so these copies show the reset each rising edge saw.
@@ -231,6 +235,20 @@ module demod_tb;
     endcase
   endfunction
 
+  function automatic logic [31:0] writable_bits(logic [11:0] address);
+    case (address)
+      REG_STREAM_ENABLE_LO: return 32'hFFFF_FFFF;
+      REG_STREAM_ENABLE_HI: return 32'h0000_FFFF;
+      REG_THRESHOLD:        return 32'h0FFF_0FFF;
+      REG_SCALING:          return 32'h0000_0333;
+      REG_LOOP_GAIN:        return 32'h000F_FFFF;
+      REG_ACCESS_ADDRESS:   return 32'hFFFF_FFFF;
+      REG_CRC_INIT:         return 32'h00FF_FFFF;
+      REG_IRQ_ENABLE:       return 32'h0000_000F;
+      default:              return 32'h0000_0000;
+    endcase
+  endfunction
+
   function automatic bit stream_enabled(int stream);
     if (stream < 32) return shadow[REG_STREAM_ENABLE_LO[5:2]][stream];
     return shadow[REG_STREAM_ENABLE_HI[5:2]][stream - 32];
@@ -243,6 +261,35 @@ module demod_tb;
   task automatic register_write(logic [11:0] address, logic [31:0] data);
     u_ahb.write(address, data);
     if (address < 12'h040 && address != REG_IRQ_STATUS) shadow[address[5:2]] = data;
+  endtask
+
+  // REGISTER WALK
+  // Each value carries its register's index in every byte, so a write to a wrong address shows.
+  task automatic register_walk();
+    logic [31:0] patterns [4] = '{32'hFFFF_FFFF, 32'h0000_0000, 32'hAAAA_AAAA, 32'h5555_5555};
+    foreach (patterns[index]) begin
+      for (int word = 1; word <= 8; word++)
+        register_write(12'(word * 4), patterns[index] ^ (32'h0101_0101 * 32'(word)));
+      for (int word = 1; word <= 8; word++)
+        u_ahb.check(12'(word * 4), shadow[word] & writable_bits(12'(word * 4)), '1,
+                    $sformatf("register %03h in the walk", word * 4));
+    end
+    for (int word = 1; word <= 8; word++) register_write(12'(word * 4), reset_value(12'(word * 4)));
+  endtask
+
+  // TRANSFERS WITH NO EFFECT
+  task automatic ignored_transfers();
+    logic [31:0] data;
+    logic [31:0] value;
+    data = ~shadow[REG_ACCESS_ADDRESS[5:2]];
+    u_ahb.ignored_write(REG_ACCESS_ADDRESS, data, 1'b1, HTRANS_IDLE, "an IDLE write");
+    u_ahb.ignored_write(REG_ACCESS_ADDRESS, data, 1'b1, HTRANS_BUSY, "a BUSY write");
+    u_ahb.ignored_write(REG_ACCESS_ADDRESS, data, 1'b0, HTRANS_NONSEQ, "a write to another slave");
+    u_ahb.ignored_while_waiting(REG_ACCESS_ADDRESS, data, 6, value);
+    if (value !== shadow[REG_ACCESS_ADDRESS[5:2]])
+      fail($sformatf("ACCESS_ADDRESS read %08h after another slave's wait state, expected %08h",
+                     value, shadow[REG_ACCESS_ADDRESS[5:2]]));
+    u_ahb.check(REG_CRC_INIT, shadow[REG_CRC_INIT[5:2]], '1, "CRC_INIT after ignored writes");
   endtask
 
   // RUN SELECTION
@@ -277,7 +324,10 @@ module demod_tb;
         case_name  = "zigbee";
         ready_mode = READY_BURSTS;
       end
-      "aligned": case_name = "aligned";
+      "aligned": begin
+        case_name = "aligned";
+        fabric_period_ns = 3.0;
+      end
       "core_reset": begin
         case_name  = "reset_core";
         gap_mode   = GAPS_RANDOM;
@@ -305,9 +355,11 @@ module demod_tb;
       end
     endcase
 
+    void'($value$plusargs("fabric_period_ns=%f", fabric_period_ns));
     void'($value$plusargs("case=%s", case_name));
     case_dir = {"tests/cases/", case_name};
     void'($value$plusargs("case_dir=%s", case_dir));
+    run_selected = 1'b1;
   endtask
 
   // CASE LOADING
@@ -1128,6 +1180,8 @@ module demod_tb;
 
     for (int index = 0; index < 15; index++)
       u_ahb.check(12'(index * 4), reset_value(12'(index * 4)), '1, $sformatf("register %03h after reset", index * 4));
+    register_walk();
+    ignored_transfers();
     foreach (config_address[index]) register_write(config_address[index], config_data[index]);
     foreach (config_address[index])
       u_ahb.check(config_address[index], shadow[config_address[index][5:2]], '1,

@@ -19,6 +19,11 @@ package demod_tb_pkg;
 
   localparam logic [31:0] ID_VALUE = 32'h444D_0001;
 
+  // AHB TRANSFER TYPES
+  localparam logic [1:0] HTRANS_IDLE   = 2'b00;
+  localparam logic [1:0] HTRANS_BUSY   = 2'b01;
+  localparam logic [1:0] HTRANS_NONSEQ = 2'b10;
+
   // IRQ CAUSES
   localparam logic [31:0] CAUSE_TAG     = 32'h1;
   localparam logic [31:0] CAUSE_REVISIT = 32'h2;
