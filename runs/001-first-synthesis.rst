@@ -1,7 +1,7 @@
 Run 001: first synthesis and the choice of H
 ============================================
 
-The first ORFS synthesis of the whole RTL ran with ``FREQ_HYPOTHESES = 4``, the slow-corner libraries (``CORNER = WC``), LVT first with SLVT and RVT loaded, ``SYNTH_ARGS = -noabc``, an empty adder map and ``DFFHQx4`` barred. It took 11 min 52 s on 4 threads, of which ABC took 344 s.
+The first ORFS synthesis of the whole RTL ran on the working tree as it stood before commit bd885bc (the first complete RTL, never committed in that form), with ``FREQ_HYPOTHESES = 4``, the slow-corner libraries (``CORNER = WC``), LVT first with SLVT and RVT loaded, ``SYNTH_ARGS = -noabc``, an empty adder map and ``DFFHQx4`` barred. It took 11 min 52 s on 4 threads, of which ABC took 344 s.
 
 Result
 ------

@@ -1,7 +1,7 @@
 Run 002: first placement at H = 2, with scan
 ============================================
 
-The RTL of commit 8f2fab0 (H = 2, 16-entry beat FIFO) was synthesized and placed with the flow of commit f4868be, whose floorplan still sized the core from the plain flops: synthesis, floorplan, scan swap, power grid, timing-driven global placement with repair, scan stitch and detailed placement, 8 threads, in a build folder of its own. A second run with the same netlist and scripts on 6 threads gave the same figures to the last digit.
+The RTL of commit 8f2fab0 (H = 2, 16-entry beat FIFO) was synthesized and placed with the flow of commit f4868be, except that ``floorplan.tcl`` was still that of commit 8f2fab0 and sized the core from the plain flops: synthesis, floorplan, scan swap, power grid, timing-driven global placement with repair, scan stitch and detailed placement, 8 threads, in a build folder of its own. A second run with the same netlist and scripts on 6 threads gave the same figures to the last digit.
 
 Results
 -------
