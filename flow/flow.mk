@@ -116,13 +116,15 @@ $(DPLACE_DB): $(HASH_DIR)/detail_place.sha256
 	$(call RUN_STAGE,5_dplace,detail_place)
 
 # FLOORPLAN TARGETS
-# CHECKED_DB=$(GPLACE_DB) checks the design right after global placement.
+# The checks read the database as it stands and build nothing, so a missing
+# database fails them. CHECKED_DB=$(GPLACE_DB) checks the design right after
+# global placement.
 CHECKED_DB ?= $(DPLACE_DB)
 
-check_floorplan: $(CHECKED_DB)
+check_floorplan:
 	PLACED_DB=$(CHECKED_DB) $(OPENROAD) -exit -no_init -threads $(NUM_CORES) scripts/check_floorplan.tcl
 
 # SCAN TARGETS
 # CHECKED_DB=$(STITCHED_DB) checks the chains right after stitching.
-check_scan: $(CHECKED_DB)
+check_scan:
 	PLACED_DB=$(CHECKED_DB) $(OPENROAD) -exit -no_init -threads $(NUM_CORES) scripts/check_scan.tcl

@@ -45,11 +45,14 @@ function_lane() {
 
 # FLOW LANE
 # Each stage needs the one before it, so the lane stops at the first failure.
+# Placement without timing drive keeps CI near 30 minutes; every make call of
+# the lane sees the same setting, so no stage is redone.
 flow_lane() {
+  export PLACE_TIMING_DRIVEN=0
   step synthesis make synth NUM_CORES="$FLOW_CORES" &&
   step floorplan make floorplan NUM_CORES="$FLOW_CORES" &&
   step power_grid make pdn NUM_CORES="$FLOW_CORES" &&
-  step global_placement make place PLACE_TIMING_DRIVEN=0 NUM_CORES="$FLOW_CORES" &&
+  step global_placement make place NUM_CORES="$FLOW_CORES" &&
   step early_signoff signoff_step -j "$FLOW_CORES" --early build/demod/4_gplace.odb --out build/ci/signoff_early &&
   step check_floorplan make check_floorplan CHECKED_DB=build/demod/4_gplace.odb NUM_CORES="$FLOW_CORES" &&
   step scan_stitch make scan_stitch NUM_CORES="$FLOW_CORES" &&
