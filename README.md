@@ -8,7 +8,7 @@ The picture is the placed design of run 003 (RTL of commit 8f2fab0, flow of comm
 
 ## Status
 
-The design is **not signed off**. The RTL, the reference model and the testbench are complete at full size. Every bench run passes on the RTL and on the RTL as Yosys reads it, and the mutant bars are met. The layout has been taken through scan insertion and detailed placement only. Clock trees, routing, GDS, the hand-off views, the full sign-off run and RTL freeze are open.
+The design is **not signed off**. The RTL, the reference model and the testbench are complete at full size. Every bench run passes on the RTL and on the RTL as Yosys reads it, the mutant bars are met, and coverage reaches 99.3% of lines and 98.1% of branches. The layout has been taken through scan insertion and detailed placement only. Clock trees, routing, GDS, the hand-off views, the full sign-off run and RTL freeze are open.
 
 | Target (requirement) | Limit | Measured | Source |
 |---|---|---|---|
@@ -27,7 +27,8 @@ The design is **not signed off**. The RTL, the reference model and the testbench
 | Context loop (requirement 7) | within 48 cycles | 23 cycles, RTL assertion in every bench run | RTL |
 | M7 reserved tracks (requirement 9) | no shape | every reserved track blocked, no supply shape on one; not yet counted on a routed layout | run 003 |
 | Hold at FF, IR drop, DRC, LVS, antennas, shift-mode timing | as specified | not run | open |
-| Coverage, gate-level simulation, equivalence, crossings | sign-off bars | not run | open |
+| Coverage | 90% of lines and branches | 99.3% of lines, 98.1% of branches | `signoff --only coverage`, commit 865180b |
+| Gate-level simulation, equivalence, crossings | sign-off bars | not run | open |
 
 Known shortfalls:
 
