@@ -40,7 +40,7 @@ signoff_step() {
 # FUNCTION LANE
 function_lane() {
   step model_tests python3 -m pytest -q model
-  step function signoff_step -j "$CHECK_CORES" --only lock,design,bench,mutants --out build/ci/signoff_function
+  step function signoff_step -j "$CHECK_CORES" --only lock,design,bench,coverage,mutants --out build/ci/signoff_function
 }
 
 # FLOW LANE

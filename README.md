@@ -60,7 +60,7 @@ The project needs the installed tools of the `chip` machine: OpenROAD and OpenRO
 
 | Command | What it does |
 |---|---|
-| `make ci` | the test command that `.ci/run` calls: model tests and `signoff --only lock,design,bench,mutants` beside synthesis, floorplan, scan swap, power grid, global placement, `signoff --early`, the floorplan check, scan stitch and the scan check |
+| `make ci` | the test command that `.ci/run` calls: model tests and `signoff --only lock,design,bench,coverage,mutants` beside synthesis, floorplan, scan swap, power grid, global placement, `signoff --early`, the floorplan check, scan stitch and the scan check |
 | `make cases` | regenerate `tests/cases/` from the model |
 | `make model-test` | the model's pytest suite |
 | `make bench` | `signoff --only lock,design,bench` |
