@@ -1,5 +1,5 @@
 source [file join [file dirname [info script]] libraries.tcl]
-read_db $::env(BUILD_DIR)/8_route.odb
+read_db $::env(BUILD_DIR)/9_eco.odb
 
 # CHECKS
 # Every row is filled, every supply pin is on its net, and no net is left

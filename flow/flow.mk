@@ -39,6 +39,7 @@ DPLACE_DB := $(BUILD_DIR)/5_dplace.odb
 CTS_DB := $(BUILD_DIR)/6_cts.odb
 GRT_DB := $(BUILD_DIR)/7_grt.odb
 ROUTE_DB := $(BUILD_DIR)/8_route.odb
+ECO_DB := $(BUILD_DIR)/9_eco.odb
 FINAL_DB := $(BUILD_DIR)/final.odb
 FINAL_GDS := $(BUILD_DIR)/final.gds
 
@@ -53,6 +54,7 @@ detail_place: $(DPLACE_DB)
 cts: $(CTS_DB)
 global_route: $(GRT_DB)
 detail_route: $(ROUTE_DB)
+eco: $(ECO_DB)
 finish: $(FINAL_DB)
 gds: $(FINAL_GDS)
 
@@ -94,9 +96,12 @@ $(HASH_DIR)/global_route.sha256: $(CTS_DB)
 $(HASH_DIR)/detail_route.sha256: HASHED = flow/detail_route.tcl flow/libraries.tcl $(GRT_DB)
 $(HASH_DIR)/detail_route.sha256: SETTINGS =
 $(HASH_DIR)/detail_route.sha256: $(GRT_DB)
-$(HASH_DIR)/finish.sha256: HASHED = flow/finish.tcl flow/libraries.tcl $(ROUTE_DB)
+$(HASH_DIR)/eco.sha256: HASHED = flow/eco.tcl flow/eco_extract.tcl flow/libraries.tcl $(SDC_FUNC) $(ROUTE_DB)
+$(HASH_DIR)/eco.sha256: SETTINGS = $(SLOW_LIB_FILES) $(FAST_LIB_FILES)
+$(HASH_DIR)/eco.sha256: $(ROUTE_DB)
+$(HASH_DIR)/finish.sha256: HASHED = flow/finish.tcl flow/libraries.tcl $(ECO_DB)
 $(HASH_DIR)/finish.sha256: SETTINGS =
-$(HASH_DIR)/finish.sha256: $(ROUTE_DB)
+$(HASH_DIR)/finish.sha256: $(ECO_DB)
 $(HASH_DIR)/gds.sha256: HASHED = $(FINAL_DB) $(KLAYOUT_TECH) $(CELL_GDS)
 $(HASH_DIR)/gds.sha256: SETTINGS = $(CELL_GDS)
 $(HASH_DIR)/gds.sha256: $(FINAL_DB)
@@ -158,8 +163,14 @@ $(GRT_DB): $(HASH_DIR)/global_route.sha256
 $(ROUTE_DB): $(HASH_DIR)/detail_route.sha256
 	$(call RUN_STAGE,8_route,detail_route)
 
+# The ECO stage extracts the routed block in a session of its own, then
+# repairs what the extracted timing misses and reroutes the touched nets.
+$(ECO_DB): $(HASH_DIR)/eco.sha256
+	$(call RUN_STAGE,9_extract,eco_extract)
+	$(call RUN_STAGE,9_eco,eco)
+
 $(FINAL_DB): $(HASH_DIR)/finish.sha256
-	$(call RUN_STAGE,9_finish,finish)
+	$(call RUN_STAGE,10_finish,finish)
 
 # GDS
 # KLayout streams the DEF with the platform's layer map and merges the cells'
@@ -170,11 +181,11 @@ CELL_GDS := $(foreach vt,L SL R,$(PLATFORM_DIR)/gds/asap7sc7p5t_28_$(vt)_220121a
 $(FINAL_GDS): $(HASH_DIR)/gds.sha256
 	$(PYTHON_EXE) $(FLOW_HOME)/util/generate_klayout_tech.py --template $(KLAYOUT_TECH) \
 	  --output $(BUILD_DIR)/klayout.lyt --lef-files $(LEF_FILES) --reference-dir $(abspath $(BUILD_DIR)) \
-	  > $(LOG_DIR)/10_gds.log 2>&1
+	  > $(LOG_DIR)/11_gds.log 2>&1
 	GDS_ALLOW_EMPTY='fake.*' klayout -zz -rd design_name=demod -rd in_def=$(BUILD_DIR)/final.def \
 	  -rd in_files="$(CELL_GDS)" -rd seal_file="" -rd out_file=$@ \
 	  -rd tech_file=$(BUILD_DIR)/klayout.lyt -rd layer_map="" \
-	  -r $(FLOW_HOME)/util/def2stream.py >> $(LOG_DIR)/10_gds.log 2>&1 || { tail -20 $(LOG_DIR)/10_gds.log; exit 1; }
+	  -r $(FLOW_HOME)/util/def2stream.py >> $(LOG_DIR)/11_gds.log 2>&1 || { tail -20 $(LOG_DIR)/11_gds.log; exit 1; }
 
 # FLOORPLAN TARGETS
 # The checks read the database as it stands and build nothing, so a missing

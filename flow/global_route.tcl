@@ -8,7 +8,14 @@ read_sdc $::env(SDC_FUNC)
 source $::env(PLATFORM_DIR)/setRC.tcl
 set_wire_rc -clock -layer M5
 set_routing_layers -signal M2-M7 -clock M4-M7
-set_global_routing_layer_adjustment M2-M7 0.25
+# Layer adjustments: the detailed router of run 005 met most of its
+# violations on M2 and M3 (26,193 after its first pass, 19,000 of them there)
+# while global route left M4 to M7 nearly empty. Less room on M2 and M3 sends
+# the longer wires up, where the tracks are free.
+set_global_routing_layer_adjustment M2 0.55
+set_global_routing_layer_adjustment M3 0.45
+set_global_routing_layer_adjustment M4 0.30
+set_global_routing_layer_adjustment M5-M7 0.15
 
 # GLOBAL ROUTE
 pin_access

@@ -1,0 +1,150 @@
+# ECO ON THE ROUTED DATABASE
+# Timing is read on the extracted parasitics of the routed block, at both
+# corners. Where setup, hold, slew or capacitance is missed, the
+# repairs run on those parasitics; only new and resized cells move, only the
+# nets whose pins changed lose their wires, and the router reroutes them.
+# With nothing missed the routed database passes through unchanged.
+set fast_corner 1
+source [file join [file dirname [info script]] libraries.tcl]
+read_db $::env(BUILD_DIR)/8_route.odb
+bar_cells
+unset_dont_use [get_lib_cells {HB1xp67_ASAP7_75t_L HB2xp67_ASAP7_75t_L HB3xp67_ASAP7_75t_L HB4xp67_ASAP7_75t_L}]
+set ::clock_tree_built 1
+read_sdc $::env(SDC_FUNC)
+source $::env(PLATFORM_DIR)/setRC.tcl
+set_routing_layers -signal M2-M7 -clock M4-M7
+# The kit has one RC set, so both corners read the same parasitics.
+read_spef -corner slow $::env(BUILD_DIR)/8_route.spef
+read_spef -corner fast $::env(BUILD_DIR)/8_route.spef
+
+set block [ord::get_db_block]
+
+proc misses {} {
+  set setup [sta::worst_slack_cmd max]
+  set hold [sta::worst_slack_cmd min]
+  set slew [sta::max_slew_violation_count]
+  set cap [sta::max_capacitance_violation_count]
+  # The SDC sets no fanout limit (and the fanout count crashes without
+  # one), so fanout is left to the sign-off command.
+  puts [format "ECO figures: setup WNS %.1f ps, hold WNS %.1f ps, slew %d, capacitance %d" \
+    [expr {$setup * 1e12}] [expr {$hold * 1e12}] $slew $cap]
+  return [expr {$setup < 0 || $hold < 0 || $slew + $cap > 0}]
+}
+
+puts "BEFORE ECO"
+report_tns
+report_tns -min
+if {![misses]} {
+  puts "ECO: nothing missed; the routed database passes through unchanged"
+  write_db $::env(BUILD_DIR)/9_eco.odb
+  exit
+}
+
+# SNAPSHOT
+# Each cell's master and each net's pins, to find what the repairs touch.
+proc is_filler {inst} {
+  return [string match *FILLER* [[$inst getMaster] getName]]
+}
+set masters [dict create]
+foreach inst [$block getInsts] {
+  if {[is_filler $inst]} continue
+  dict set masters [$inst getName] [[$inst getMaster] getName]
+}
+proc net_pins {net} {
+  set pins {}
+  foreach iterm [$net getITerms] {
+    lappend pins "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
+  }
+  foreach bterm [$net getBTerms] {
+    lappend pins [$bterm getName]
+  }
+  return [lsort $pins]
+}
+set before_pins [dict create]
+foreach net [$block getNets] {
+  if {[$net getSigType] in {POWER GROUND}} continue
+  dict set before_pins [$net getName] [net_pins $net]
+}
+
+# REPAIR
+# As at global route, scan enable is released for hold repair, so that shift
+# paths are repaired too.
+remove_fillers
+global_route -start_incremental
+unset_case_analysis [get_ports scan_en]
+repair_design
+repair_timing -setup -repair_tns 100 -max_passes 10
+repair_timing -hold -hold_margin 5 -max_buffer_percent 2
+set_case_analysis 0 [get_ports scan_en]
+
+# LEGALISE
+# Unchanged cells are locked, so only new and resized cells move.
+set changed {}
+set locked {}
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {[dict exists $masters $name] && [dict get $masters $name] eq [[$inst getMaster] getName]} {
+    if {[$inst getPlacementStatus] eq "PLACED"} {
+      $inst setPlacementStatus LOCKED
+      lappend locked $inst
+    }
+  } else {
+    lappend changed $inst
+  }
+}
+puts "ECO: [llength $changed] new or resized cells"
+set_placement_padding -global -left 1 -right 1
+detailed_placement
+set_placement_padding -global -left 0 -right 0
+foreach inst $locked {
+  $inst setPlacementStatus PLACED
+}
+
+# RIP-UP
+# A net loses its wires if its pins changed or it reaches a changed cell.
+set ripped 0
+set rip {}
+foreach net [$block getNets] {
+  if {[$net getSigType] in {POWER GROUND}} continue
+  set name [$net getName]
+  if {![dict exists $before_pins $name] || [dict get $before_pins $name] ne [net_pins $net]} {
+    dict set rip $name $net
+  }
+}
+foreach inst $changed {
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND}} {
+      dict set rip [$net getName] $net
+    }
+  }
+}
+dict for {name net} $rip {
+  set wire [$net getWire]
+  if {$wire ne "NULL"} {
+    odb::dbWire_destroy $wire
+    incr ripped
+  }
+}
+puts "ECO: [dict size $rip] nets to reroute, $ripped of them had wires"
+global_route -end_incremental
+
+# ROUTE AND FILL
+# As in the detailed-route stage: same seed and layers, fill afterwards.
+detailed_route -or_seed 42 \
+  -output_drc $::env(BUILD_DIR)/reports/eco_drc.rpt -verbose 1
+check_antennas
+set fillers {}
+foreach vt {L SL R} {
+  foreach cell {FILLER FILLERxp5} {
+    lappend fillers ${cell}_ASAP7_75t_$vt
+  }
+}
+filler_placement $fillers
+global_connect
+check_placement -verbose
+
+# AFTER
+# Rerouted nets are not extracted again here; sign-off extracts the layout
+# afresh.
+write_db $::env(BUILD_DIR)/9_eco.odb
