@@ -23,7 +23,7 @@ Views
      - Pin order (format below)
    * - ``demod.v``, ``demod_physical.v``
      - ``flow/views_netlist.tcl``
-     - Final netlist without physical-only cells (taps, fillers, decaps), and one with them and the supply connections
+     - Final netlist without physical-only cells (taps and fillers), and one with them and the supply connections
    * - ``demod_slow.spef``, ``demod_fast.spef``
      - ``flow/views_spef.tcl``
      - Parasitics extracted with the kit's rules (``rcx_patterns.rules``)
@@ -235,3 +235,4 @@ Not checked
 - The LEF is compared with the database, not with the GDS.
 - The Liberty models the functional mode only. Shift-mode timing at the top must use ``demod_shift.sdc`` with the netlist and SPEF.
 - Hold at FF through the SRAMs rests on their typical view.
+- The block has no decap cells. The free sites are filled with plain fillers after detailed routing, because decaps placed there can break M1 spacing to the router's pin-access wires, and decaps placed before routing more than doubled the router's work. Only static drop is judged; dynamic drop and the block's own decoupling are not.

@@ -13,6 +13,11 @@ set ::clock_tree_built 1
 read_sdc $::env(SDC_FUNC)
 source $::env(PLATFORM_DIR)/setRC.tcl
 set_routing_layers -signal M2-M7 -clock M4-M7
+# As in the global-route stage.
+set_global_routing_layer_adjustment M2 0.55
+set_global_routing_layer_adjustment M3 0.45
+set_global_routing_layer_adjustment M4 0.30
+set_global_routing_layer_adjustment M5-M7 0.15
 # The kit has one RC set, so both corners read the same parasitics.
 read_spef -corner slow $::env(BUILD_DIR)/8_route.spef
 read_spef -corner fast $::env(BUILD_DIR)/8_route.spef
@@ -36,6 +41,13 @@ report_tns
 report_tns -min
 if {![misses]} {
   puts "ECO: nothing missed; the routed database passes through unchanged"
+  write_db $::env(BUILD_DIR)/9_eco.odb
+  exit
+}
+# With ECO=0 (the flow's default, see flow/flow.mk) the stage reports the
+# figures above and passes the routed database through unrepaired.
+if {$::env(ECO) == 0} {
+  puts "ECO: turned off (ECO=0); the routed database passes through unrepaired"
   write_db $::env(BUILD_DIR)/9_eco.odb
   exit
 }
@@ -72,9 +84,17 @@ foreach net [$block getNets] {
 remove_fillers
 global_route -start_incremental
 unset_case_analysis [get_ports scan_en]
-repair_design
-repair_timing -setup -repair_tns 100 -max_passes 10
-repair_timing -hold -hold_margin 5 -max_buffer_percent 2
+# A repair that stops on its buffer limit (RSZ-0060) keeps what it has
+# done, and the run goes on, so that sign-off judges the result.
+foreach repair {
+  {repair_design}
+  {repair_timing -setup -repair_tns 100 -max_passes 10}
+  {repair_timing -hold -hold_margin 5 -max_buffer_percent 2}
+} {
+  if {[catch $repair message]} {
+    puts "ECO: '$repair' stopped: $message"
+  }
+}
 set_case_analysis 0 [get_ports scan_en]
 
 # LEGALISE
@@ -131,7 +151,10 @@ global_route -end_incremental
 
 # ROUTE AND FILL
 # As in the detailed-route stage: same seed and layers, fill afterwards.
-detailed_route -or_seed 42 \
+# In run 006 the router's passes after the fourth took 3.5 minutes each with
+# five markers left, so the ECO's route stops after its 16th pass and
+# sign-off reports what is left.
+detailed_route -or_seed 42 -droute_end_iter 16 \
   -output_drc $::env(BUILD_DIR)/reports/eco_drc.rpt -verbose 1
 check_antennas
 set fillers {}

@@ -1,4 +1,9 @@
 NUM_CORES ?= 4
+# ECO=1 repairs the routed database in the ECO stage; ECO=0 (the default)
+# passes it through unrepaired. In run 006 the ECO's router was left with
+# 1,780 M1 and M2 spacing markers that its second pass did not reduce, so
+# the repair is off until that is understood (run record 006).
+ECO ?= 0
 FLOW_HOME ?= /opt/orfs/flow
 PLATFORM_DIR := $(FLOW_HOME)/platforms/asap7
 BUILD_DIR ?= build/demod
@@ -13,7 +18,7 @@ PYTHON_EXE ?= python3
 
 include flow/config.mk
 
-export NUM_CORES PLATFORM_DIR DONT_USE_CELLS PLACE_TIMING_DRIVEN BUILD_DIR DIE_WIDTH
+export ECO NUM_CORES PLATFORM_DIR DONT_USE_CELLS PLACE_TIMING_DRIVEN BUILD_DIR DIE_WIDTH
 export SDC_FUNC := $(abspath flow/demod_func.sdc)
 HASH_DIR := $(BUILD_DIR)/hashes
 LOG_DIR := $(BUILD_DIR)/logs
@@ -97,7 +102,7 @@ $(HASH_DIR)/detail_route.sha256: HASHED = flow/detail_route.tcl flow/libraries.t
 $(HASH_DIR)/detail_route.sha256: SETTINGS =
 $(HASH_DIR)/detail_route.sha256: $(GRT_DB)
 $(HASH_DIR)/eco.sha256: HASHED = flow/eco.tcl flow/eco_extract.tcl flow/libraries.tcl $(SDC_FUNC) $(ROUTE_DB)
-$(HASH_DIR)/eco.sha256: SETTINGS = $(SLOW_LIB_FILES) $(FAST_LIB_FILES)
+$(HASH_DIR)/eco.sha256: SETTINGS = $(ECO) $(SLOW_LIB_FILES) $(FAST_LIB_FILES)
 $(HASH_DIR)/eco.sha256: $(ROUTE_DB)
 $(HASH_DIR)/finish.sha256: HASHED = flow/finish.tcl flow/libraries.tcl $(ECO_DB)
 $(HASH_DIR)/finish.sha256: SETTINGS =
