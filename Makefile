@@ -3,7 +3,7 @@ NUM_CORES ?= 4
 PYTHON ?= python3
 SIGNOFF ?= signoff
 
-.PHONY: all ci cases model-test bench function signoff-early signoff clean
+.PHONY: all ci cases model-test bench function signoff-early signoff pictures clean
 
 all: place
 
@@ -38,6 +38,18 @@ signoff-early: $(GPLACE_DB)
 signoff: $(FINAL_GDS)
 	$(MAKE) views
 	NUM_CORES=$(NUM_CORES) BUILD_DIR=$(BUILD_DIR) bash scripts/signoff.sh
+
+# PICTURES
+# The committed pictures in doc/ are written here: the routed layout from the
+# final database and the placement coloured by unit from the database after
+# detailed placement, each then reduced by ImageMagick.
+pictures: $(FINAL_DB) $(DPLACE_DB)
+	PICTURE_DB=$(FINAL_DB) PICTURE_PNG=$(BUILD_DIR)/routed_full.png QT_QPA_PLATFORM=offscreen \
+	  $(OPENROAD) -gui -no_init scripts/routed_picture.tcl > $(BUILD_DIR)/logs/picture_routed.log 2>&1
+	convert $(BUILD_DIR)/routed_full.png -resize 900x -colors 64 doc/routed.png
+	PICTURE_DB=$(DPLACE_DB) PICTURE_PNG=$(BUILD_DIR)/units_full.png QT_QPA_PLATFORM=offscreen \
+	  $(OPENROAD) -gui -no_init scripts/unit_picture.tcl > $(BUILD_DIR)/logs/picture_units.log 2>&1
+	convert $(BUILD_DIR)/units_full.png -resize 900x -colors 64 doc/placement_units.png
 
 # CONTINUOUS INTEGRATION
 ci:

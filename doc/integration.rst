@@ -83,19 +83,22 @@ Inside the block, M7 joins M6 straps (0.288 um, pitch 5.4 um) through V6 arrays 
 IR drop
 -------
 
-Static drop is limited to 2% of the supply on each rail, from the top's supply down to the cells. The block's share is its drop from its M7 straps to the cells at the workload's power, which the block's sign-off run measures with the straps as its supply. The SRAM power in that run is the estimate of the specification (3 mW per 128x64, 2 mW per 64x64 and 4 mW for the 256x64 macro).
+Static drop is limited to 2% of the supply on each rail, from the top's supply down to the cells. The block's share is its drop from its M7 straps to the cells at the workload's power, which the block's sign-off run measures with the straps as ideal supplies. The SRAM macros have no power view of their own beyond their typical Liberty and the specification's estimates for the drop (3 mW per 128x64, 2 mW per 64x64 and 4 mW for the 256x64 macro), so the block's figures are estimates.
 
 .. list-table::
    :header-rows: 1
 
    * - Part of the path
-     - Drop per rail
-   * - Block, M7 straps to cells
-     - from the sign-off run
+     - VDD
+     - VSS
+   * - Block, M7 straps to cells (run 006 sign-off)
+     - 1.14% (8.0 mV), worst at ``u_context.u_back_ram.u_macro``
+     - 1.09% (7.6 mV), worst at ``u_context.u_front_ram1.u_macro``
    * - Top, supply to the M7 straps
-     - 2% less the block's figure
+     - at most 0.86%
+     - at most 0.91%
 
-The block's figure is not known yet. Once the sign-off run has passed, the integrator replaces "from the sign-off run" above with its ``ir_drop_pct`` for VDD and for VSS, and the top keeps 2% less that figure on each rail.
+The worst drop of both rails lies at the context macros in the north-west corner. The block's power in the same run is 112.3 mW at the workload (typical corner), 80.5 mW of it in the SRAM macros as their Liberty gives it.
 
 Reserved M7 tracks
 ------------------
@@ -173,7 +176,7 @@ Each domain has one synchronous, active-low reset, and either may be asserted al
 Scan
 ----
 
-The block has ten scan chains from ``scan_in[k]`` to ``scan_out[k]``, all shifted by the one ``scan_en``. They are stitched after placement in placement order, and hold 1,616 to 1,617 flops each (run 005). Four of them change clock domain once and carry a lockup latch at the change.
+The block has ten scan chains from ``scan_in[k]`` to ``scan_out[k]``, all shifted by the one ``scan_en``. They are stitched after placement in placement order, and hold 1,616 to 1,617 flops each (runs 005 and 006). Four of them change clock domain once and carry a lockup latch at the change. Chain 4 starts on a ``fabric_clk`` flop, and chains 2, 3 and 5 end on one; the shift-mode constraints time ``scan_in[4]``, ``scan_out[2]``, ``scan_out[3]`` and ``scan_out[5]`` on ``fabric_clk`` and the other scan ports on ``core_clk``.
 
 - Shift runs at 100 MHz with ``core_clk`` and ``fabric_clk`` in phase. The clock gates are open while ``scan_en`` is high.
 - The ASAP7 scan flop has only a QN output, so every flop inverts the data that passes it. The pattern generator must take the inversion of each chain from the stitched netlist.
@@ -224,12 +227,12 @@ Checks
      - ``core_clk``, ``fabric_clk``
      - Clock tree path, minimum and maximum, against the flat clock latency
 
-On the database of run 003 after detailed placement (``DB_STAGE=placed``) all 46 values agreed within 0.01 ps at both corners. The check also prints the flat value with the derate and the clock-to-output spread quoted above.
+On the database of run 003 after detailed placement (``DB_STAGE=placed``) all 46 values agreed within 0.01 ps at both corners. On the routed database of run 006 the SS view misses the 2 ps tolerance on six output values: the clock-to-output of ``frame_tdata[0]``, ``frame_tvalid`` and ``frame_tlast`` is 2.3 to 3.8 ps earlier in the Liberty view than in flat timing (the other 40 values agree within 1.6 ps). The model is therefore optimistic by up to 3.8 ps on the frame outputs' setup at the top. The FF view was not compared, because the check stops at the first corner that misses. The check also prints the flat value with the derate and the clock-to-output spread quoted above.
 
 Not checked
 -----------
 
-- No view has been built from a routed database of this block yet. The SPEF, the Liberty on extracted parasitics with propagated clocks, and the SDC with reference pins have not run on it.
+- The views of the routed database of run 006 were built (``make views``), but the Liberty comparison with flat timing (Timing model) has only run on the placed database of run 003.
 - The obstructions that routed wires give on M7 and at the edge have only been tried on wires added by hand to a copy of the placed database.
 - The LEF has not been used by a top-level router, so pin access through the obstructions at the edge is not proven.
 - The LEF is compared with the database, not with the GDS.

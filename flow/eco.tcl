@@ -148,6 +148,9 @@ dict for {name net} $rip {
 }
 puts "ECO: [dict size $rip] nets to reroute, $ripped of them had wires"
 global_route -end_incremental
+# The repaired database before its route, for reading the router's markers
+# against it.
+write_db $::env(BUILD_DIR)/9_eco_unrouted.odb
 
 # ROUTE AND FILL
 # As in the detailed-route stage: same seed and layers, fill afterwards.

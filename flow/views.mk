@@ -39,6 +39,9 @@ $(VIEWS_HASH_DIR)/netlist.sha256: HASHED = flow/views_netlist.tcl $(DB)
 $(VIEWS_HASH_DIR)/netlist.sha256: SETTINGS =
 $(VIEWS_HASH_DIR)/spef_%.sha256: HASHED = flow/views_spef.tcl flow/views_stage.tcl $(PLATFORM_DIR)/rcx_patterns.rules $(DB)
 $(VIEWS_HASH_DIR)/spef_%.sha256: SETTINGS = $*
+# Reached only through the pattern rule, so make would delete them as
+# intermediates and extract again on the next call.
+.SECONDARY: $(VIEWS_HASH_DIR)/spef_slow.sha256 $(VIEWS_HASH_DIR)/spef_fast.sha256
 $(VIEWS_HASH_DIR)/lib_ss.sha256: HASHED = flow/views_liberty.tcl flow/views_stage.tcl $(SDC_FUNC) $(DB) $(CORNER_SPEF_ss)
 $(VIEWS_HASH_DIR)/lib_ss.sha256: SETTINGS = $(SLOW_LIB_FILES) $(DB_STAGE)
 $(VIEWS_HASH_DIR)/lib_ss.sha256: $(CORNER_SPEF_ss)

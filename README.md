@@ -2,44 +2,52 @@
 
 Dittany-DEMOD is the multichannel Bluetooth LE Coded and IEEE 802.15.4 demodulator of a long-range IoT gateway SoC. It listens on all 40 LE channels and all 16 802.15.4 channels at once: the channelizer sends 48 streams of 12-bit I/Q at 16 MS/s each on one AXI4-Stream, and the block returns decoded, CRC-checked frames on a 64-bit AXI4-Stream, configured over AHB-Lite. It is one flat macro (`demod`) on ASAP7 at a 1.0 GHz core clock, with ten SRAM macros.
 
-![Placement coloured by unit](doc/placement_units.png)
+![Routed layout of run 006](doc/routed.png)
 
-The picture is the detailed placement of run 005, the frozen RTL, with each unit's flops in its own colour: the context unit and its three macros in green at the north-west over the front end (yellow), the six window macros in pink along the north centre with the correlator's flops (orange) in one wide, shallow band under them, and the traceback macro with the traceback, frame assembler and output FIFO (brown) to the south and east. The configuration unit (slate) sits at the south centre. Samples enter on the west edge and frames leave on the east edge. Cells without a unit prefix (most gates and all buffers after flat synthesis) are grey.
+The picture is the routed layout of run 006 (signal and clock wires over the cells; fill and the supply grid left out). The three context macros sit at the north-west, the six window macros along the north centre over the correlator, and the traceback macro at the north-east. Samples enter on the west edge and frames leave on the east edge. The placement coloured by unit is in `doc/placement_units.png` (run 005, the same placement).
 
 ## Status
 
-The design is **not signed off**. RTL is frozen (commit 0c7492c, outline fixed by commit 447f950). Run 005 took the frozen netlist through placement, scan, the clock trees and global route on commit 98be442. Its detailed route did not finish within the session: the router's first pass took 69 minutes on 12 threads and left 26,193 violations, mostly on M2, and the third pass started with 1,889. Routing, GDS, extraction and the layout part of the sign-off command are therefore open. The sign-off command passed every check it has run on this netlist: lock, design, bench, coverage and mutants on the RTL, and size, structure, crossings, equivalence, RTL matching and gate-level simulation with the netlist after global route standing in for the final one (the routed database has the same cells, fill aside).
+The design is **not signed off**. RTL is frozen (commit 0c7492c, outline fixed by commit 447f950). Run 006 routed the frozen netlist with no router violation, and the whole sign-off command ran on its final database in both modes at the slow, typical and fast corners (flow of commit a974e40, run record 006). Its verdict was SIGNOFF FAIL only because sixteen pending rows no longer had anything failing under them; those rows are removed. What stays open:
+
+- **Hold**: setup is met everywhere, hold is not. In the functional mode 23 endpoints miss at FF by up to 14.9 ps: the first flops of two scan chains from `scan_in`, four SRAM inputs (estimates, typical-only views) and a few traceback registers. Extraction took 10 to 17 ps of hold from these paths after the flow's last repair. In shift mode `scan_in[4]` misses by 31.2 ps at SS into the first flop of its chain. The first run had also failed in shift mode on the crossings' data inputs (-176 ps) and on three `scan_out` ports; the shift constraints now time those as the scheme requires, and a rerun of the timing checks passes them (run record 006).
+- **Port buffers**: `scan_in[0]`, `scan_in[4]` and `scan_in[9]` reach their first flop without an input buffer.
+- **ECO**: the ECO stage that should repair both on the routed database is written and runs, but its router kept 1,773 M1 and M2 spacing markers through its second pass, so it is off by default (`ECO=0`) until the cause is found.
+- **Liberty view**: on the routed database the SS view's clock-to-output of three frame outputs is 2.3 to 3.8 ps earlier than flat timing, over the 2 ps tolerance of `make check_views_liberty` (integration note, Timing model). The LEF check passes.
+- **Record**: `runs/signoff.csv` is written once these figures settle.
 
 | Target (requirement) | Limit | Measured | Source |
 |---|---|---|---|
-| Throughput | 768 MS/s | 768 MS/s (`bench_sample_msps`) | `signoff --only lock,design,bench`, commit 0c7492c |
-| Bench runs | all pass | 9 of 9 | same |
-| Mutants | 26 of 30, 14 of 20 | 30 of 30 and 17 of 20 (one equivalent mutant replaced) | `signoff --only lock,design,bench,coverage,mutants` on the commit that added the timing-edge stream to `basic` |
-| Coverage | 90% of lines and branches | passes (99.3% of lines and 98.1% of branches before the freeze, commit 865180b) | `signoff --only coverage`, commit 0c7492c |
-| Size | about 50,000 cells | 77,017 cells after synthesis at H = 2; 83,059 after the tree, hold repair and global route | run 005 |
-| Core clock at SS, 5% OCV, 30 ps | 1.0 GHz | -2.5 ps setup WNS, -8.4 ps TNS after global route with propagated clocks (placement estimate: +73.8 ps with ideal clocks) | run 005 |
-| Fabric clock, 75 ps | 400 MHz | +1,082 ps setup WNS after global route | run 005 |
-| Hold at FF | met | +1.9 ps after global route, 4,945 hold buffers | run 005 |
-| Clock skew at SS | as routed | 187 ps core_clk (clock-gate enables), 98 ps fabric_clk | run 005 |
-| Utilization at start | 46% | 46% with scan flops, design area 15,431 um2 | run 005 |
-| Outline | 3:2, long side east-west, fixed at RTL freeze | die 229.608 x 153.090 um (35,151 um2), core 225.288 x 148.770 um | run 005 |
-| Global route overflow | none | 0 on every layer (M2 34%, M3 28%, M4 16%, M5 2.8%) | run 005 |
-| SLVT share | at most 25% | 5.4% | run 005 |
-| Scan | ten chains within 5% | 10 chains of 1,616 to 1,617 flops, 4 lockup latches | run 005 |
-| Context loop (requirement 7) | within 48 cycles | 23 cycles: RTL assertion in every bench run, and 23 at the context macros in the gate-level check on the placed netlist | RTL; `make context-loop`, run 003 netlist |
-| M7 reserved tracks (requirement 9) | no shape | 0 shapes on 1,205 reserved tracks in a GDS and LEF of the placed run 003 database; not yet counted on a routed layout | `make m7-tracks` |
-| Equivalence, RTL match, structure, crossings | sign-off bars | pass on the run 005 netlist after global route | `signoff --only equiv,rtl,size,structure,crossings` |
-| Gate-level simulation | every run, four starts, both netlists | 72 of 72 runs pass on the synthesized netlist and on the run 005 netlist after global route, which stands in for the final one (4,466 s with two jobs) | `signoff --only gatesim`, commit 98be442 |
-| Routing, DRC, LVS, antennas, IR drop, power, extracted timing in both modes | as specified | not run | open |
-
-The next step is the routed database. The detailed router's time, over three hours for 83,000 cells, is the first thing to bring down. Most violations of its first pass are on M2, so a higher global-route adjustment on M2 than the even 0.25 used now should move wires to M3 and M4 (M5 to M7 carry under 3% of the demand). This has not been tried.
+| Throughput | 768 MS/s | 768 MS/s (`bench_sample_msps`) | run 006 sign-off |
+| Bench runs | all pass | 13 of 13 items | run 006 sign-off |
+| Mutants | 85% of 30, 70% of 20 | 100% and 85% (3 control survivors listed by the tool) | run 006 sign-off |
+| Coverage | 90% of lines and branches | 99.3% of lines, 98.2% of branches | run 006 sign-off |
+| Size | about 50,000 cells | 77,007 cells after synthesis at H = 2; 83,074 placed (without fill) | run 006 sign-off |
+| Core clock at SS, 5% OCV, 30 ps | 1.0 GHz | setup +32.3 ps (func, SS, extracted); +146.7 ps at TT, +203.9 ps at FF | run 006 sign-off |
+| Fabric clock, 75 ps | 400 MHz | met (inside the setup figure above) | run 006 sign-off |
+| Hold, every mode and corner | met | **missed**: func -14.9 ps (23 endpoints at FF); shift -31.2 ps (3 endpoints at SS, 24 at FF) | run 006 sign-off, timing rerun with the shift constraints of this commit |
+| Clocks | tree built, slew, port-register spread | pass: core_clk latency 318 ps at SS, skew 79.5 ps, port skew 29.8 ps, clock slew 34.7 ps | run 006 sign-off |
+| Utilization at start | 46% | 46% with scan flops; 48.9% of the core after routing | run 005, run 006 |
+| Outline | 3:2, long side east-west, fixed at RTL freeze | die 229.608 x 153.090 um (35,151 um2), core 225.288 x 148.770 um | run 006 sign-off |
+| Routing | no violation, no open or short | 0 router markers, 446,118 um of wire (M2 104,310, M3 165,526 um) | run 006 sign-off |
+| DRC | the flow's deck, no rule beyond a stock block's | 0 judged markers on 74 of 368 windows | run 006 sign-off |
+| LVS | every pin on its net | pass (traced from the GDS; the SRAMs are black boxes) | run 006 sign-off |
+| Static IR drop (requirement) | 2% per rail | 1.14% (8.0 mV), from the M7 straps; estimate, since the SRAM power is the specification's | run 006 sign-off |
+| Power | as reported | 112.3 mW at the workload, 80.5 mW of it the SRAM estimates | run 006 sign-off |
+| SLVT share | at most 25% | 5.43% of 83,074 cells | `make slvt-share`, run 006 |
+| Scan | ten chains within 5% | 10 chains of 1,616 to 1,617 flops, 4 lockup latches; shift simulation through all ten on the final netlist passes | `make scan-shift chain-balance`, run 006 |
+| Context loop (requirement 7) | within 48 cycles | 23 cycles at the context macros on the final netlist | `make context-loop`, run 006 |
+| M7 reserved tracks (requirement 9) | no shape | 0 shapes on 1,196 reserved tracks in the routed GDS | `make m7-tracks`, run 006 |
+| Port-register skew | within the limit of the mean | sample 18.5, frame 11.6, AHB 8.7 ps at SS; 13.9, 9.8, 5.9 ps at FF | `make port-skew`, run 006 |
+| Equivalence, RTL match, structure, crossings, gate-level simulation | sign-off bars | pass on the final netlist | run 006 sign-off |
 
 Known shortfalls:
 
 - `FREQ_HYPOTHESES` is 2 (run 001), so the acquisition range is +/- 31.25 kHz for LE Coded against the Bluetooth allowance of +/- 150 kHz, and +/- 62.5 kHz for 802.15.4 against 40 ppm at 2480 MHz (+/- 99.2 kHz). The reference model decodes reliably within about +/- 25 kHz (LE) and +/- 60 kHz (802.15.4).
-- The synthesized size (77,017 cells) is well above the planned 50,000 cells, and the tree and hold repair add about 6,000 more.
-- The bench takes about 200 s of processor time over its nine runs, against the 40 s that the sign-off tool suggests. The gate-level check is still far from its time-out (verification note).
-- The clock-gate enables of the output FIFO set the setup margin: each gate's clock pin sits about 160 ps up the tree from its flops.
+- The synthesized size (77,007 cells) is well above the planned 50,000 cells, and the tree and hold repair add about 6,000 more.
+- The detailed router takes 2 hours 27 minutes on 14 threads (36 GB) for this block.
+- The block has no decap cells (integration note, Not checked).
+- The bench takes about 200 s of processor time over its nine runs, against the 40 s that the sign-off tool suggests.
 
 Every open item stands in `signoff/pending` with its figure. The design is flat, so its flat timing is the sign-off command's own timing.
 
@@ -59,7 +67,7 @@ Every open item stands in `signoff/pending` with its figure. The design is flat,
 
 ## Tools
 
-The project needs the installed tools of the `chip` machine: OpenROAD and OpenROAD-flow-scripts (`$FLOW_HOME`, asap7 platform), Yosys with `read_slang`, Verilator 5, Icarus Verilog, KLayout, Python 3.11 with numpy and pytest, and the sign-off command `signoff`. Only a SIGNOFF PASS from `signoff` is a sign-off.
+The project needs the installed tools of the `chip` machine: OpenROAD and OpenROAD-flow-scripts (`$FLOW_HOME`, asap7 platform), Yosys with `read_slang`, Verilator 5, Icarus Verilog, KLayout, ImageMagick (pictures only), Python 3.11 with numpy and pytest, and the sign-off command `signoff`. Only a SIGNOFF PASS from `signoff` is a sign-off.
 
 ## Use
 
@@ -69,11 +77,12 @@ The project needs the installed tools of the `chip` machine: OpenROAD and OpenRO
 | `make cases` | regenerate `tests/cases/` from the model |
 | `make model-test` | the model's pytest suite |
 | `make bench` | `signoff --only lock,design,bench` |
-| `make synth floorplan scan_swap pdn place scan_stitch detail_place cts global_route detail_route finish gds` | the flow stages, each saving its database in `build/demod/`; `make gds` builds everything up to `final.gds` |
+| `make synth floorplan scan_swap pdn place scan_stitch detail_place cts global_route detail_route eco finish gds` | the flow stages, each saving its database in `build/demod/`; `make gds` builds everything up to `final.gds`; `ECO=1` turns on the repair in the ECO stage |
+| `make pictures` | `doc/routed.png` and `doc/placement_units.png` from the final and the detailed-placement databases |
 | `make views` | the hand-off views from `final.odb`: LEF, Liberty at SS and FF, netlist, SPEF, SDC of each mode, pin order file (integration note) |
 | `make signoff` | the GDS and the views, then `signoff run signoff/demod.toml` on every check in both modes, then our own checks (`scripts/signoff.sh`) |
 | `make check_floorplan`, `make check_scan` | hold the placed design to the floorplan and scan targets |
 | `make scan-shift four-state context-loop` | our gate-level checks on `final.v`: a shift through all ten chains, a four-state run, the context loop's latency |
 | `make m7-tracks slvt-share port-skew chain-balance utilization` | our layout checks on `final.odb`, `final.gds` and the LEF |
 
-`make ci` took 15.9 minutes from a clean clone (commit 8c49bec, 14 cores in two lanes, 10 steps passed). `make signoff` has not yet run end to end, because the detailed route has not finished. `build/` should be a link to a folder outside the checkout (for example under `/var/cache`). Stages redo themselves only when the content of their inputs changes, and the same inputs give the same databases.
+`make ci` took 15.9 minutes from a clean clone (commit 8c49bec, 14 cores in two lanes, 10 steps passed). `make signoff` has run in parts on run 006 (the stages to GDS, the views, the sign-off command and our own checks), not yet as one command from a clean checkout; the flow alone to GDS takes about 4 hours on 14 threads. `build/` should be a link to a folder outside the checkout (for example under `/var/cache`). Stages redo themselves only when the content of their inputs changes, and the same inputs give the same databases.
