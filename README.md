@@ -80,9 +80,10 @@ The project needs the installed tools of the `chip` machine: OpenROAD and OpenRO
 | `make synth floorplan scan_swap pdn place scan_stitch detail_place cts global_route detail_route eco finish gds` | the flow stages, each saving its database in `build/demod/`; `make gds` builds everything up to `final.gds`; `ECO=1` turns on the repair in the ECO stage |
 | `make pictures` | `doc/routed.png` and `doc/placement_units.png` from the final and the detailed-placement databases |
 | `make views` | the hand-off views from `final.odb`: LEF, Liberty at SS and FF, netlist, SPEF, SDC of each mode, pin order file (integration note) |
+| `make check_views` | the LEF read back with the technology LEF and held to the layout and the reserved tracks; the Liberty views against flat timing at a few ports of each interface |
 | `make signoff` | the GDS and the views, then `signoff run signoff/demod.toml` on every check in both modes, then our own checks (`scripts/signoff.sh`) |
 | `make check_floorplan`, `make check_scan` | hold the placed design to the floorplan and scan targets |
 | `make scan-shift four-state context-loop` | our gate-level checks on `final.v`: a shift through all ten chains, a four-state run, the context loop's latency |
 | `make m7-tracks slvt-share port-skew chain-balance utilization` | our layout checks on `final.odb`, `final.gds` and the LEF |
 
-`make ci` took 15.9 minutes from a clean clone (commit 8c49bec, 14 cores in two lanes, 10 steps passed). `make signoff` has run in parts on run 006 (the stages to GDS, the views, the sign-off command and our own checks), not yet as one command from a clean checkout; the flow alone to GDS takes about 4 hours on 14 threads. `build/` should be a link to a folder outside the checkout (for example under `/var/cache`). Stages redo themselves only when the content of their inputs changes, and the same inputs give the same databases.
+`make ci` took 19.5 minutes from a clean clone (commit 509dff5, 10 steps passed, with a detailed-route experiment of 10 threads beside it; 15.9 minutes alone on commit 8c49bec). `make signoff` has run in parts on run 006 (the stages to GDS, the views, the sign-off command and our own checks), not yet as one command from a clean checkout; the flow alone to GDS takes about 4 hours on 14 threads. `build/` should be a link to a folder outside the checkout (for example under `/var/cache`). Stages redo themselves only when the content of their inputs changes, and the same inputs give the same databases.
