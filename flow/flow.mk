@@ -1,8 +1,9 @@
 NUM_CORES ?= 4
 # ECO=1 repairs the routed database in the ECO stage; ECO=0 (the default)
 # passes it through unrepaired. In run 006 the ECO's router was left with
-# 1,780 M1 and M2 spacing markers that its second pass did not reduce, so
-# the repair is off until that is understood (run record 006).
+# 1,773 M1 and M2 spacing markers that its second pass did not reduce, and a
+# second route of the unchanged routed database reports the same markers, so
+# the repair stays off (run record 006).
 ECO ?= 0
 FLOW_HOME ?= /opt/orfs/flow
 PLATFORM_DIR := $(FLOW_HOME)/platforms/asap7

@@ -102,7 +102,15 @@ Setup gained 25.6 ps between global route and extraction. Hold repair with ``sca
    Metal Spacing      728   1045      0      0      0      0      0    after pass 1
    Metal Spacing      728   1045      0      0      0      0      0    after pass 2 (with 7 others)
 
-The run was stopped there. The database written just before the ECO's route (``9_eco_unrouted.odb``, now kept by the stage for this reason) has no router marker in 6 x 6 um boxes around two of the new cells (``drt::check_drc``), so the new cells do not collide with the existing wires; the markers come from the ECO's own route. Their cause is not found yet. The ECO stage is therefore off by default (``ECO=0``): it still extracts the block and reports the figures above, and passes the routed database through to finish and GDS unchanged.
+The run was stopped there. The database written just before the ECO's route (``9_eco_unrouted.odb``, now kept by the stage for this reason) has no router marker in 6 x 6 um boxes around two of the new cells (``drt::check_drc``), so the new cells do not collide with the existing wires.
+
+To separate the ECO from the router, the router was run again on the unchanged routed database of this run, with the fillers removed as the ECO removes them, and nothing else changed (10 threads, ``-droute_end_iter 1``). Its first pass took 50 minutes, left the wire length unchanged at 446,118 um, and reported the same markers::
+
+   [INFO DRT-0199]   Number of violations = 1772.
+   Viol/Layer          M1     M2
+   Metal Spacing      727   1045
+
+So the markers do not come from the repair: a second detailed route of this routed database reports them, although the sign-off command's own router check of the final database finds none. A repair by the router on the routed database therefore costs at least one full pass (35 to 50 minutes) and ends on these markers. The ECO stage is off by default (``ECO=0``): it still extracts the block and reports the figures above, and passes the routed database through to finish and GDS unchanged. The next attempt moves the repairs ahead of the one detailed route instead: input buffers at the scan inputs when the chains are stitched, and a hold margin at global route that covers the 10 to 17 ps that extraction took from these paths.
 
 Sign-off
 --------
@@ -157,5 +165,5 @@ Not run
 -------
 
 - ``make signoff`` as one command from a clean checkout; its parts ran here on the build folder of this run.
-- A second ECO attempt, and a reroute with the hold margin raised before routing.
+- A reroute with the scan-input buffers and the hold margin raised before routing.
 - The Liberty comparison at FF.
