@@ -142,7 +142,15 @@ for {set k 0} {$k < $chain_count} {incr k} {
   set order [chain_order [lrange $flops $start [expr {$end - 1}]] $height]
   set start $end
 
-  set net [[$block findBTerm "scan_in\[$k\]"] getNet]
+  # A buffer beside the first flop takes the port, so that every scan input
+  # meets a buffer before any logic (run 006 left three ports without one)
+  # and the port's wire is not loaded by the flop's pin alone.
+  set port_net [[$block findBTerm "scan_in\[$k\]"] getNet]
+  set in_buffer [odb::dbInst_create $block $buffer_master scan_in_buffer_$k]
+  [$in_buffer findITerm A] connect $port_net
+  set net [odb::dbNet_create $block scan_in_buffered_$k]
+  [$in_buffer findITerm Y] connect $net
+  place_beside $in_buffer [lindex [lindex $order 0] 0]
   set previous {}
   set changes 0
   set wire 0

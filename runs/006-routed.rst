@@ -161,6 +161,11 @@ Views
 
 ``make views`` built every view from the final database (LEF, pin file, netlists, SPEF at both corners, Liberty at SS and FF, SDC of both modes). ``make check_views``: the LEF check passes (231 pins, 40 + 40 M7 supply straps, 0 of 1,196 reserved tracks touched); the Liberty check misses at SS on the clock-to-output of three frame outputs, by 2.3 to 3.8 ps against a 2 ps tolerance (integration note, Timing model), and did not reach FF.
 
+Trial for the next run: scan-input buffers
+------------------------------------------
+
+``flow/scan_stitch.tcl`` now puts a ``BUFx2`` between each ``scan_in`` port and the first flop of its chain, beside that flop. In a build folder of its own the flow ran again from synthesis: synthesis, floorplan, scan swap, power grid and global placement came out bit for bit equal to run 005's databases (SHA-256 of ``1_synth.v`` and of each ``.odb`` up to ``4_gplace.odb``). With the buffers the scan check passes (10 chains of 1,616 to 1,617 flops, 4 lockup latches), and the clock-tree stage gives +1.4 ps setup and +2.1 ps hold with 4,670 hold buffers, as in run 005. Global route before repair reads -44.6 ps setup and -0.04 ps hold. A hold margin of 20 ps at global route, tried in the same folder to cover what extraction took, found 11,658 endpoints to repair; that setting was not kept, and the stage was still repairing when the session's runs ended.
+
 Not run
 -------
 

@@ -16,6 +16,8 @@ The design is **not signed off**. RTL is frozen (commit 0c7492c, outline fixed b
 - **Liberty view**: on the routed database the SS view's clock-to-output of three frame outputs is 2.3 to 3.8 ps earlier than flat timing, over the 2 ps tolerance of `make check_views_liberty` (integration note, Timing model). The LEF check passes.
 - **Record**: `runs/signoff.csv` is written once these figures settle.
 
+The flow on main now differs from run 006 in one stage: scan stitch puts a buffer between each `scan_in` port and its chain (run record 006, Trial for the next run). A `make` in run 006's build folder therefore reruns from scan stitch.
+
 | Target (requirement) | Limit | Measured | Source |
 |---|---|---|---|
 | Throughput | 768 MS/s | 768 MS/s (`bench_sample_msps`) | run 006 sign-off |
