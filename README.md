@@ -88,4 +88,4 @@ The project needs the installed tools of the `chip` machine: OpenROAD and OpenRO
 | `make scan-shift four-state context-loop` | our gate-level checks on `final.v`: a shift through all ten chains, a four-state run, the context loop's latency |
 | `make m7-tracks slvt-share port-skew chain-balance utilization` | our layout checks on `final.odb`, `final.gds` and the LEF |
 
-`make ci` took 21 minutes from a clean clone of commit a521eeb (10 steps passed), 19.5 minutes on commit 509dff5 beside a detailed-route run of 10 threads, and 15.9 minutes on commit 8c49bec. `make signoff` has run in parts on run 006 (the stages to GDS, the views, the sign-off command and our own checks), not yet as one command from a clean checkout; the flow alone to GDS takes about 4 hours on 14 threads. `build/` should be a link to a folder outside the checkout (for example under `/var/cache`). Stages redo themselves only when the content of their inputs changes, and the same inputs give the same databases.
+`make ci` took 17.7 minutes from a clean clone of commit a521eeb (10 steps passed), 19.5 minutes on commit 509dff5 beside a detailed-route run of 10 threads, and 15.9 minutes on commit 8c49bec. `make signoff` has run in parts on run 006 (the stages to GDS, the views, the sign-off command and our own checks), not yet as one command from a clean checkout; the flow alone to GDS takes about 4 hours on 14 threads. `build/` should be a link to a folder outside the checkout (for example under `/var/cache`). Stages redo themselves only when the content of their inputs changes, and the same inputs give the same databases.
