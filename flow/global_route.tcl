@@ -32,7 +32,24 @@ report_tns
 unset_case_analysis [get_ports scan_en]
 repair_design
 repair_timing -setup -repair_tns 100 -max_passes 10
-repair_timing -hold -hold_margin 5 -max_buffer_percent 10
+# Hold margin: in run 006 the extracted layout took up to 8 ps of hold slack
+# from logic endpoints repaired here with 5 ps (traceback slots missed by up
+# to 3 ps), so the margin is 8 ps. The SRAM inputs get 15 ps more. They lost
+# about 14 ps (the clock nets of the macros carry 50 fF each) and missed by
+# up to 9.1 ps at FF. The margin is a repair target only,
+# raised on the macros' clock pins for this repair and removed after it. A
+# clock pin's uncertainty replaces its clock's for both checks, so the pins
+# also take core_clk's setup uncertainty (30 ps) while it stands.
+set macro_clock_pins [get_pins -of_objects [get_cells -filter "ref_name =~ fake*"] -filter "direction == input && is_clock"]
+if {[llength $macro_clock_pins] < 10} {
+  error "hold repair: [llength $macro_clock_pins] SRAM clock pins found, at least 10 expected"
+}
+puts "hold repair: [llength $macro_clock_pins] SRAM clock pins get 15 ps more margin"
+set_clock_uncertainty -hold 25 $macro_clock_pins
+set_clock_uncertainty -setup 30 $macro_clock_pins
+repair_timing -hold -hold_margin 8 -max_buffer_percent 10
+unset_clock_uncertainty -hold $macro_clock_pins
+unset_clock_uncertainty -setup $macro_clock_pins
 set_case_analysis 0 [get_ports scan_en]
 
 global_route -start_incremental

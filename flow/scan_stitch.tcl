@@ -133,7 +133,14 @@ proc remove_tie {port_net} {
 # it half a period later, and the other domain's tree may run that much late.
 set height [expr {8 * [$site getHeight]}]
 set latch_master [[ord::get_db] findMaster DLLx1_ASAP7_75t_L]
-set buffer_master [[ord::get_db] findMaster BUFx2_ASAP7_75t_L]
+# The scan inputs take a hold buffer rather than a plain one. Later stages
+# repair hold in functional mode only, where every scan input is timed on
+# core_clk; in shift mode scan_in[4] is timed on fabric_clk, so nothing
+# repairs it there. With BUFx2 it kept 4.6 ps of hold slack at FF after the
+# clock tree (placement parasitics), less than the 10 to 17 ps that
+# extraction took from such paths in run 006. HB4xp67 adds about 18 ps at FF
+# (30 against 12 ps into a light load); the shift period is 10 ns.
+set buffer_master [[ord::get_db] findMaster HB4xp67_ASAP7_75t_L]
 set chain_count 10
 set start 0
 set lockups 0
