@@ -227,12 +227,14 @@ Checks
      - ``core_clk``, ``fabric_clk``
      - Clock tree path, minimum and maximum, against the flat clock latency
 
-On the database of run 003 after detailed placement (``DB_STAGE=placed``) all 46 values agreed within 0.01 ps at both corners. On the routed database of run 006 the SS view misses the 2 ps tolerance on six output values: the clock-to-output of ``frame_tdata[0]``, ``frame_tvalid`` and ``frame_tlast`` is 2.3 to 3.8 ps earlier in the Liberty view than in flat timing (the other 40 values agree within 1.6 ps). The model is therefore optimistic by up to 3.8 ps on the frame outputs' setup at the top. The FF view was not compared, because the check stops at the first corner that misses. The check also prints the flat value with the derate and the clock-to-output spread quoted above.
+An output's clock-to-output table is read at the output pin's own capacitance, which the model sets to the wire of the port's net inside the block. A timing session at the top adds that capacitance to the load of the net the pin drives: with the slow view of run 006 as the only instance of a small top and no external load, OpenSTA timed ``frame_tdata[0]`` into 1.25 fF, the pin's capacitance, and gave the flat arrival to 0.01 ps once the clock tree path was added back. Read at zero load, as the first version of the check did, the table is early by the pin's capacitance times the driver's slope (about 3 ps/fF at SS), which is why that version reported the frame outputs 2.3 to 3.8 ps early.
+
+On the database of run 003 after detailed placement (``DB_STAGE=placed``) all 46 values agreed within 0.01 ps at both corners. On the views of the routed database of run 006 all 46 values agree within 0.01 ps at SS and at FF. Fed a copy of the SS view with the rising clock-to-output of ``frame_tdata[0]`` raised by 5 ps (``CHECKED_LIB``), the check fails on that value. The check also prints the flat value with the derate and the clock-to-output spread quoted above.
 
 Not checked
 -----------
 
-- The views of the routed database of run 006 were built (``make views``), but the Liberty comparison with flat timing (Timing model) has only run on the placed database of run 003.
+- The Liberty views are compared with flat timing on 23 ports (Checks), not on every port.
 - The obstructions that routed wires give on M7 and at the edge have only been tried on wires added by hand to a copy of the placed database.
 - The LEF has not been used by a top-level router, so pin access through the obstructions at the edge is not proven.
 - The LEF is compared with the database, not with the GDS.

@@ -70,6 +70,22 @@ proc table_at {table load} {
   return [expr {$y0 + ($y1 - $y0) * ($load - $x0) / ($x1 - $x0)}]
 }
 
+# The model gives each output pin the capacitance of its wire inside the
+# block, and a timing session at the top adds that pin capacitance to the
+# load of the net it drives: with the slow model of run 006 alone in a
+# one-instance top and no external load, OpenSTA timed frame_tdata[0] with
+# 1.25 fF, the model pin's capacitance. The flat timing here has no external
+# load either, so a clock-to-output table is read at that capacitance.
+proc pin_load {text port} {
+  set pin_text [pin_group $text $port]
+  set first [string first "timing() \{" $pin_text]
+  if {$first < 0} { set first [string length $pin_text] }
+  if {![regexp {capacitance : ([0-9.]+);} [string range $pin_text 0 $first] -> cap]} {
+    error "$port has no pin capacitance in the model"
+  }
+  return $cap
+}
+
 proc model_value {text port kind rf} {
   set groups [timing_groups [pin_group $text $port]]
   foreach group $groups {
@@ -83,11 +99,13 @@ proc model_value {text port kind rf} {
     }
     if {$kind in {setup hold}} {
       set table [group_table $group ${rf}_constraint]
+      set load 0.0
     } else {
       set table [group_table $group cell_$rf]
+      set load [expr {$kind eq "output" ? [pin_load $text $port] : 0.0}]
     }
     if {$table eq ""} continue
-    return [table_at $table 0.0]
+    return [table_at $table $load]
   }
   return ""
 }

@@ -13,10 +13,10 @@ The design is **not signed off**. RTL is frozen (commit 0c7492c, outline fixed b
 - **Hold**: setup is met everywhere, hold is not. In the functional mode 23 endpoints miss at FF by up to 14.9 ps: the first flops of two scan chains from `scan_in`, four SRAM inputs (estimates, typical-only views) and a few traceback registers. Extraction took 10 to 17 ps of hold from these paths after the flow's last repair. In shift mode `scan_in[4]` misses by 31.2 ps at SS into the first flop of its chain. The first run had also failed in shift mode on the crossings' data inputs (-176 ps) and on three `scan_out` ports; the shift constraints now time those as the scheme requires, and a rerun of the timing checks passes them (run record 006).
 - **Port buffers**: `scan_in[0]`, `scan_in[4]` and `scan_in[9]` reach their first flop without an input buffer.
 - **ECO**: the ECO stage that should repair both on the routed database is written and runs, but its router kept 1,773 M1 and M2 spacing markers through its second pass. A second detailed route of the unchanged routed database reports the same 1,772 markers, so they come from rerouting a finished database, not from the repair. The stage is off by default (`ECO=0`); the next attempt puts the scan-input buffers and a larger hold margin ahead of the one detailed route.
-- **Liberty view**: on the routed database the SS view's clock-to-output of three frame outputs is 2.3 to 3.8 ps earlier than flat timing, over the 2 ps tolerance of `make check_views_liberty` (integration note, Timing model). The LEF check passes.
+- **Liberty view**: closed. The first check read each clock-to-output table at zero load, while a top-level timing session adds the output pin's own capacitance (its wire inside the block); read at that capacitance, all 46 compared values of the run 006 views agree with flat timing within 0.01 ps at SS and FF (integration note, Checks). The LEF check passes.
 - **Record**: `runs/signoff.csv` is written once these figures settle.
 
-The flow on main now differs from run 006 in one stage: scan stitch puts a buffer between each `scan_in` port and its chain (run record 006, Trial for the next run). A `make` in run 006's build folder therefore reruns from scan stitch.
+The flow on main now differs from run 006 in two stages (commit 0cfb25a): scan stitch puts a hold buffer (HB4xp67) between each `scan_in` port and its chain, and global route repairs hold with 8 ps of margin and 15 ps more at the SRAM clock pins. A `make` in run 006's build folder therefore reruns from scan stitch. Run 007 takes this flow from a clean checkout through `make signoff`.
 
 | Target (requirement) | Limit | Measured | Source |
 |---|---|---|---|
