@@ -47,6 +47,8 @@ check port_skew make port-skew $OWN SPEF=$BUILD/views/demod_slow.spef CHECK_CORN
 check port_skew_fast make port-skew $OWN SPEF=$BUILD/views/demod_fast.spef CHECK_CORNER=fast
 check chain_balance make chain-balance $OWN
 check utilization make utilization $OWN
+check views_lef make check_views_lef DB=$BUILD/final.odb BUILD_DIR=$BUILD NUM_CORES=$CORES
+check views_liberty make check_views_liberty DB=$BUILD/final.odb BUILD_DIR=$BUILD NUM_CORES=$CORES
 
 failed=0
 for result in build/checks/*.result; do
