@@ -30,7 +30,10 @@ report_tns
 # REPAIR ON ROUTED WIRES
 # As after the tree, scan enable is released for hold repair.
 unset_case_analysis [get_ports scan_en]
-repair_design
+# Slew margin: in run 007 the routed wires took the 88 loads of one placement
+# buffer (BUFx10) from under the limit here to 330.8 ps at SS and 346.1 ps at
+# FF, against 320 ps, so design repair aims 20% under each limit.
+repair_design -slew_margin 20 -cap_margin 20
 repair_timing -setup -repair_tns 100 -max_passes 10
 # Hold margin: in run 006 the extracted layout took up to 8 ps of hold slack
 # from logic endpoints repaired here with 5 ps (traceback slots missed by up
@@ -47,9 +50,26 @@ if {[llength $macro_clock_pins] < 10} {
 puts "hold repair: [llength $macro_clock_pins] SRAM clock pins get 15 ps more margin"
 set_clock_uncertainty -hold 25 $macro_clock_pins
 set_clock_uncertainty -setup 30 $macro_clock_pins
+# The first flop of each scan chain gets 30 ps more. Its hold is measured
+# from the scan port, whose budget counts from the register nearest the mean
+# clock arrival; that register and the mean move once the clock nets are
+# routed. In run 007 the reference arrived 20 ps before the capture clock of
+# chain 8's first flop at FF, and scan_in[8] missed hold by 4.6 ps there
+# after the 8 ps margin of this repair. The setup uncertainty on these pins
+# is fabric_clk's (75 ps), the larger of the two clocks', so that no setup
+# margin is lost while the pin's own uncertainty stands.
+set scan_first_clock_pins [get_pins -of_objects [get_cells -of_objects [all_fanout -from [get_ports {scan_in[*]}] -endpoints_only -flat]] -filter "direction == input && is_clock"]
+if {[llength $scan_first_clock_pins] != 10} {
+  error "hold repair: [llength $scan_first_clock_pins] clock pins behind the scan inputs, one for each of the 10 chains expected"
+}
+puts "hold repair: the first flops of the [llength $scan_first_clock_pins] scan chains get 30 ps more margin"
+set_clock_uncertainty -hold 40 $scan_first_clock_pins
+set_clock_uncertainty -setup 75 $scan_first_clock_pins
 repair_timing -hold -hold_margin 8 -max_buffer_percent 10
 unset_clock_uncertainty -hold $macro_clock_pins
 unset_clock_uncertainty -setup $macro_clock_pins
+unset_clock_uncertainty -hold $scan_first_clock_pins
+unset_clock_uncertainty -setup $scan_first_clock_pins
 set_case_analysis 0 [get_ports scan_en]
 
 global_route -start_incremental
