@@ -58,7 +58,30 @@ set_clock_uncertainty -setup 30 $macro_clock_pins
 # after the 8 ps margin of this repair. The setup uncertainty on these pins
 # is fabric_clk's (75 ps), the larger of the two clocks', so that no setup
 # margin is lost while the pin's own uncertainty stands.
-set scan_first_clock_pins [get_pins -of_objects [get_cells -of_objects [all_fanout -from [get_ports {scan_in[*]}] -endpoints_only -flat]] -filter "direction == input && is_clock"]
+# The first flop of a chain is found from its port through the buffers ahead
+# of it, to the first SI pin.
+proc scan_first_flop {net depth} {
+  if {$net eq "NULL" || $depth > 6} { return "" }
+  foreach iterm [$net getITerms] {
+    if {![$iterm isInputSignal]} continue
+    set inst [$iterm getInst]
+    if {[[$iterm getMTerm] getName] eq "SI"} { return $inst }
+    foreach out [$inst getITerms] {
+      if {[$out isOutputSignal]} {
+        set found [scan_first_flop [$out getNet] [expr {$depth + 1}]]
+        if {$found ne ""} { return $found }
+      }
+    }
+  }
+  return ""
+}
+set scan_first_clock_pins {}
+foreach bterm [[ord::get_db_block] getBTerms] {
+  if {![string match {scan_in\[*} [$bterm getName]]} continue
+  set flop [scan_first_flop [$bterm getNet] 0]
+  if {$flop eq ""} { error "hold repair: no scan flop found behind [$bterm getName]" }
+  lappend scan_first_clock_pins {*}[get_pins -of_objects [get_cells [$flop getName]] -filter "direction == input && is_clock"]
+}
 if {[llength $scan_first_clock_pins] != 10} {
   error "hold repair: [llength $scan_first_clock_pins] clock pins behind the scan inputs, one for each of the 10 chains expected"
 }
