@@ -94,4 +94,4 @@ The project needs the installed tools of the `chip` machine: OpenROAD and OpenRO
 | `make scan-shift four-state context-loop` | our gate-level checks on `final.v`: a shift through all ten chains, a four-state run, the context loop's latency |
 | `make m7-tracks slvt-share port-skew chain-balance utilization` | our layout checks on `final.odb`, `final.gds` and the LEF |
 
-`make ci` took 19 minutes from a clean clone of commit 0cfb25a (10 steps passed), 17.7 minutes on commit a521eeb and 15.9 minutes on commit 8c49bec. `make signoff` ran as one command from a clean checkout in run 007: 4 hours 41 minutes on 14 threads, of which 3 hours 48 minutes to GDS (2 hours 45 minutes in detailed route), 9 minutes for the views, 31 minutes for the sign-off command and 13 minutes for our own checks. `build/` should be a link to a folder outside the checkout (for example under `/var/cache`). Stages redo themselves only when the content of their inputs changes, and the same inputs give the same databases.
+`make ci` took 8.5 minutes from a clean clone of commit b5bff6a with an empty HOME (10 steps passed; log 14:11:37 to 14:20:08, beside the synthesis of run 008), 19 minutes on commit 0cfb25a, 17.7 minutes on commit a521eeb and 15.9 minutes on commit 8c49bec. `make signoff` ran as one command from a clean checkout in run 007: 4 hours 41 minutes on 14 threads, of which 3 hours 48 minutes to GDS (2 hours 45 minutes in detailed route), 9 minutes for the views, 31 minutes for the sign-off command and 13 minutes for our own checks. `build/` should be a link to a folder outside the checkout (for example under `/var/cache`). Stages redo themselves only when the content of their inputs changes, and the same inputs give the same databases.
