@@ -8,52 +8,51 @@ The picture is the routed layout of run 006 (signal and clock wires over the cel
 
 ## Status
 
-The design is **not signed off**. RTL is frozen (commit 0c7492c, outline fixed by commit 447f950). Run 007 is one `make signoff NUM_CORES=14` from a clean clone of commit 0cfb25a: GDS after 3 hours 48 minutes, then the whole sign-off command in both modes (`func`, `shift`) at SS, TT and FF, then our own checks; the command ended with status 0 after 4 hours 41 minutes (run record 007). The sign-off command's verdict:
+The design is **not signed off**. RTL is frozen (commit 0c7492c, outline fixed by commit 447f950). Run 008 is one `make signoff NUM_CORES=14` from a clean clone of the flow of commit 1ce3b01: GDS, the views, the whole sign-off command in both modes (`func`, `shift`) at SS, TT and FF, and all eleven of our own checks, which passed (run record 008). The sign-off command's verdict was
 
-    SIGNOFF OPEN demod (not signed off): 26 passed; open: slack, electrical, record
+    SIGNOFF FAIL demod (not signed off): 26 passed; failed: electrical; open: slack, record
 
-What stays open (each in `signoff/pending` with its figure):
+where electrical failed only because its pending row had nothing left under it: slew, capacitance and port buffers are met, and the row is removed. With that row gone, the items open are:
 
-- **Hold**: setup is met in both modes at every corner; hold is met at SS and missed at TT and FF by one endpoint in each mode, `scan_in[8]` into the first flop of chain 8, by 1.5 ps at TT and 4.6 ps at FF. Its budget counts from the register nearest the mean clock arrival, which moved about 20 ps against this flop once the clock nets were routed. This is the third attempt at hold: run 006 (repair at global route with 5 ps of margin: 23 endpoints, -14.9 ps), run 006's ECO (stopped on router markers, below) and run 007 (repair targets ahead of the one detailed route).
-- **Slew**: 32 pins at FF (22 at SS, 21 at TT) are over the 320 ps limit, all loads of one net driven by a `BUFx10` with 88 loads; worst 346.1 ps at FF and 330.8 ps at SS. Global route's design repair saw this net under the limit on its own parasitics. Run 006 had no slew miss.
-- **Record**: the figures of run 007 were recorded by a second sign-off run with `--record`, but its build folder was lost before `runs/signoff.csv` was copied, so no record is committed.
-- **ECO**: the ECO stage is written and runs, but its router kept 1,773 M1 and M2 spacing markers through its second pass; a second detailed route of the unchanged routed database reports the same 1,772 markers, so they come from rerouting a finished database, not from the repair. The stage is off by default (`ECO=0`).
+- **Hold**: setup is met in both modes at every corner (func +41.8 ps at SS); hold is met at SS (+11.8 ps) and TT (+6.2 ps) and missed at FF by 0.091 ps at one endpoint in each mode, a scan link inside the traceback (`u_traceback.request_c_data[16]` straight into the SI pin of `u_traceback.g_le_slot[10].survivor_data[8]`, a flop behind a clock gate). Four attempts so far: run 006 (repair at global route with 5 ps margin: 23 endpoints, -14.9 ps), run 006's ECO (stopped on router markers, below), run 007 (repair targets ahead of the one detailed route: `scan_in[8]`, -4.6 ps) and run 008 (30 ps more at the scan ports: those pass now).
+- **Record**: `runs/signoff.csv` is not yet written; it is written with `--record` once a run's figures settle.
+- **ECO**: the ECO stage is written and runs, but its router kept 1,773 M1 and M2 spacing markers through its second pass; a second detailed route of the unchanged routed database reports the same 1,772 markers, so they come from rerouting a finished database, not from the repair. The stage reports the extracted figures and passes the database through (`ECO=0`); in run 008 it read setup +34.9 ps, hold -0.1 ps, no slew or capacitance miss.
 
-Closed since run 006: every hold miss of run 006 (the SRAM inputs, the traceback slots, `scan_in[0]`, `scan_in[9]` and `scan_in[4]` in shift mode) by a hold buffer at each scan input and larger global-route margins; the port buffers at the scan inputs; the Liberty view (read at each output pin's own capacitance, all 46 compared values of the run 006 views agree with flat timing within 0.01 ps at SS and FF; integration note, Checks). `make signoff` now also runs both view checks (LEF, Liberty), which joined it after run 007.
+Closed in runs 007 and 008: every hold miss of run 006 (SRAM inputs, traceback slots, the scan ports in both modes), the port buffers at the scan inputs, the slew miss of run 007 (32 pins of one 88-load net at up to 346 ps; global route's design repair now aims 20% under the limits, and the worst slew is 264 ps), and the Liberty view (read at each output pin's own capacitance, all 46 compared values agree with flat timing within 0.01 ps at SS and FF; integration note, Checks). `make signoff` runs both view checks (LEF, Liberty); both passed in run 008.
 
-The flow on main differs from run 007 in one stage (commit b5bff6a): global route's design repair aims 20% under the slew and capacitance limits, and its hold repair gives the first flop of each scan chain 30 ps more margin. Run 008 takes this flow from a clean checkout through `make signoff`; until its record is committed, the figures below are those of run 007 (flow commit 0cfb25a) or of run 006 where so marked.
+The figures below are those of run 008 (flow commit 1ce3b01, frozen RTL 0c7492c) unless a row names another run.
 
 | Target (requirement) | Limit | Measured | Source |
 |---|---|---|---|
-| Throughput | 768 MS/s | 768 MS/s (`bench_sample_msps`); bench passed again in run 007 | run 006 sign-off |
-| Bench runs | all pass | 13 of 13 items | run 006 sign-off; passed in run 007 |
-| Mutants | 85% of 30, 70% of 20 | 100% and 85% (3 control survivors listed by the tool, numbers 100, 101 and 108 in run 007) | run 006 sign-off; passed in run 007 |
-| Coverage | 90% of lines and branches | 99.3% of lines, 98.2% of branches | run 006 sign-off; passed in run 007 |
-| Size | about 50,000 cells | 77,007 cells after synthesis at H = 2; 84,561 after routing (without fill) | run 007 sign-off |
-| Core clock at SS, 5% OCV, 30 ps | 1.0 GHz | setup +37.6 ps (func, SS, extracted; `frame_tready` to the output FIFO); +152.3 ps at TT, +209.1 ps at FF; shift +4.55 ns | run 007 sign-off |
-| Fabric clock, 75 ps | 400 MHz | met (inside the setup figure above) | run 007 sign-off |
-| Hold, every mode and corner | met | **missed**: +8.3 ps at SS in both modes; -1.5 ps at TT and -4.6 ps at FF, one endpoint in each mode (`scan_in[8]`) | run 007 sign-off |
-| Clocks | tree built, slew, port-register spread | pass: core_clk port skew 32.1 ps at SS (fabric_clk 4.8 ps), clock slew 40.1 ps at TT | run 007 sign-off |
-| Utilization at start | 46% | 46% with scan flops; 48.9% of the core after routing | run 005, run 006 |
-| Outline | 3:2, long side east-west, fixed at RTL freeze | die 229.608 x 153.090 um (35,151 um2), core 225.288 x 148.770 um | run 006; die area 35,151 um2 again in run 007 |
-| Electrical | Liberty's slew, capacitance and fanout | **missed**: slew over 320 ps on 32 pins at FF, worst 346.1 ps (one 88-load net); capacitance and fanout met | run 007 sign-off |
-| Routing | no violation, no open or short | 0 router markers on 84,793 nets, 449,376 um of wire (M2 104,818, M3 166,497 um); 0 antenna violations | run 007 sign-off |
-| DRC | the flow's deck, no rule beyond a stock block's | 0 judged markers on 74 of 368 windows | run 007 sign-off |
-| LVS | every pin on its net | pass (traced from the GDS; the SRAMs are black boxes) | run 007 sign-off |
-| Static IR drop (requirement) | 2% per rail | 1.14% on VDD (8.0 mV at `u_context.u_back_ram`), 1.09% on VSS; estimate, since the SRAM power is the specification's | run 007 sign-off |
-| Power | as reported | 112.4 mW at the workload (SRAM figures are estimates) | run 007 sign-off |
-| SLVT share | at most 25% | 5.3% of cells after global route; the check passed on the final database | run 007 global route, `make slvt-share` in run 007 |
-| Scan | ten chains within 5% | 10 chains of 1,616 to 1,617 flops, 4 lockup latches (run 006); shift simulation through all ten chains on the final netlist passes (run 007, 322 s) | `make scan-shift chain-balance`, runs 006 and 007 |
-| Context loop (requirement 7) | within 48 cycles | 23 cycles at the context macros on the final netlist (run 006); passes in run 007 | `make context-loop` |
-| M7 reserved tracks (requirement 9) | no shape | 0 shapes on 1,196 reserved tracks in the routed GDS (run 006); passes in run 007 | `make m7-tracks` |
-| Port-register skew | within the limit of the mean | sample 18.5, frame 11.6, AHB 8.7 ps at SS; 13.9, 9.8, 5.9 ps at FF (run 006); passes at SS and FF in run 007 | `make port-skew` |
-| Equivalence, RTL match, structure, crossings, gate-level simulation | sign-off bars | pass on the final netlist (gate-level simulation 18 of 18 items) | run 007 sign-off |
+| Throughput | 768 MS/s | 768 MS/s (`bench_sample_msps`) | run 008 sign-off |
+| Bench runs | all pass | 13 of 13 items | run 008 sign-off |
+| Mutants | 85% of 30, 70% of 20 | passed; 3 control survivors listed by the tool (100, 101, 108); 100% and 85% in run 006 | run 008 sign-off |
+| Coverage | 90% of lines and branches | passed (3 of 3 items); 99.3% of lines, 98.2% of branches in run 006 | run 008 sign-off |
+| Size | about 50,000 cells | 77,007 cells after synthesis at H = 2; 84,580 after routing (without fill) | run 008 sign-off |
+| Core clock at SS, 5% OCV, 30 ps | 1.0 GHz | setup +41.8 ps (func, SS, extracted; `frame_tready` to the output FIFO); +156.5 ps at TT, +213.0 ps at FF; shift +4.55 ns | run 008 sign-off |
+| Fabric clock, 75 ps | 400 MHz | met (inside the setup figure above) | run 008 sign-off |
+| Hold, every mode and corner | met | **missed**: +11.8 ps at SS and +6.2 ps at TT in both modes; -0.091 ps at FF, one endpoint in each mode (a traceback scan link) | run 008 sign-off |
+| Clocks | tree built, slew, port-register spread | pass: core_clk mean arrival 318 ps at SS, skew 79.7 ps, port skew 30.7 ps at SS (fabric_clk 4.2 ps), clock slew 36.5 ps at TT | run 008 sign-off |
+| Utilization at start | 46% | 46% with scan flops; 49% of the core after routing (16,552 um2 design area) | run 005; run 008 |
+| Outline | 3:2, long side east-west, fixed at RTL freeze | die 229.608 x 153.090 um (35,151 um2), core 225.288 x 148.770 um (33,516 um2) | run 006; the same die and core area in run 008 |
+| Electrical | Liberty's slew, capacitance and fanout | met: worst slew 264.2 ps at FF (at most 320), worst capacitance 17.4 fF (at most 23.04); a buffer at every port | run 008 sign-off |
+| Routing | no violation, no open or short | 0 router markers and 0 opens on 84,812 nets, 449,454 um of wire (M2 105,021, M3 166,561 um); 0 antenna violations | run 008 sign-off |
+| DRC | the flow's deck, no rule beyond a stock block's | 0 judged markers on 74 of 368 windows | run 008 sign-off |
+| LVS | every pin on its net | pass (traced from the GDS; the SRAMs are black boxes) | run 008 sign-off |
+| Static IR drop (requirement) | 2% per rail | 1.14% on VDD (8.0 mV at `u_context.u_back_ram`), 1.09% on VSS; estimate, since the SRAM power is the specification's | run 008 sign-off |
+| Power | as reported | 112.4 mW at the workload, 80.5 mW of it the SRAM figures (estimates) | run 008 sign-off |
+| SLVT share | at most 25% | 4,507 of 84,580 cells (5.3%) after global route; the check passed on the final database | run 008 |
+| Scan | ten chains within 5% | 10 chains of 1,616 to 1,617 flops, 4 lockup latches (run 006); chain balance and the shift simulation through all ten chains on the final netlist pass (run 008) | `make scan-shift chain-balance` |
+| Context loop (requirement 7) | within 48 cycles | 23 cycles at the context macros on the final netlist (run 006); passes in run 008 | `make context-loop` |
+| M7 reserved tracks (requirement 9) | no shape | 0 shapes on 1,196 reserved tracks in the routed GDS (run 006); passes in run 008 | `make m7-tracks` |
+| Port-register skew | within the limit of the mean | sample 18.5, frame 11.6, AHB 8.7 ps at SS; 13.9, 9.8, 5.9 ps at FF (run 006); passes at SS and FF in run 008 | `make port-skew` |
+| Equivalence, RTL match, structure, crossings, gate-level simulation | sign-off bars | pass on the final netlist (gate-level simulation 18 of 18 items) | run 008 sign-off |
 
 Known shortfalls:
 
 - `FREQ_HYPOTHESES` is 2 (run 001), so the acquisition range is +/- 31.25 kHz for LE Coded against the Bluetooth allowance of +/- 150 kHz, and +/- 62.5 kHz for 802.15.4 against 40 ppm at 2480 MHz (+/- 99.2 kHz). The reference model decodes reliably within about +/- 25 kHz (LE) and +/- 60 kHz (802.15.4).
 - The synthesized size (77,007 cells) is well above the planned 50,000 cells, and the tree and hold repair add about 6,000 more.
-- The detailed router takes 2 hours 45 minutes on 14 threads (36 GB) for this block (run 007).
+- The detailed router takes 1 hour 6 minutes on 14 threads of this machine (38 GB peak) for this block (run 008); run 007 took 2 hours 45 minutes on the machine before.
 - The block has no decap cells (integration note, Not checked).
 - The bench takes about 200 s of processor time over its nine runs, against the 40 s that the sign-off tool suggests.
 
@@ -94,4 +93,4 @@ The project needs the installed tools of the `chip` machine: OpenROAD and OpenRO
 | `make scan-shift four-state context-loop` | our gate-level checks on `final.v`: a shift through all ten chains, a four-state run, the context loop's latency |
 | `make m7-tracks slvt-share port-skew chain-balance utilization` | our layout checks on `final.odb`, `final.gds` and the LEF |
 
-`make ci` took 8.5 minutes from a clean clone of commit b5bff6a with an empty HOME (10 steps passed; log 14:11:37 to 14:20:08, beside the synthesis of run 008), 19 minutes on commit 0cfb25a, 17.7 minutes on commit a521eeb and 15.9 minutes on commit 8c49bec. `make signoff` ran as one command from a clean checkout in run 007: 4 hours 41 minutes on 14 threads, of which 3 hours 48 minutes to GDS (2 hours 45 minutes in detailed route), 9 minutes for the views, 31 minutes for the sign-off command and 13 minutes for our own checks. `build/` should be a link to a folder outside the checkout (for example under `/var/cache`). Stages redo themselves only when the content of their inputs changes, and the same inputs give the same databases.
+`make ci` took 8.5 minutes from a clean clone of commit b5bff6a with an empty HOME (10 steps passed; log 14:11:37 to 14:20:08, beside the synthesis of run 008), 19 minutes on commit 0cfb25a, 17.7 minutes on commit a521eeb and 15.9 minutes on commit 8c49bec. `make signoff` ran as one command from a clean checkout in run 007 (4 hours 41 minutes on 14 threads) and in run 008 (about 1 hour 50 minutes on this machine's 14 threads, of which 1 hour 6 minutes in detailed route). `build/` should be a link to a folder outside the checkout (for example under `/var/cache`). Stages redo themselves only when the content of their inputs changes, and the same inputs give the same databases.
