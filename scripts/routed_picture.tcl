@@ -12,3 +12,4 @@ save_image -area $area -width 1200 \
   -display_option [list "Instances/Physical/Fill cell" false] \
   -display_option {Misc/Instances/Pins false} \
   $::env(PICTURE_PNG)
+exit
