@@ -2,51 +2,53 @@
 
 Dittany-DEMOD is the multichannel Bluetooth LE Coded and IEEE 802.15.4 demodulator of a long-range IoT gateway SoC. It listens on all 40 LE channels and all 16 802.15.4 channels at once: the channelizer sends 48 streams of 12-bit I/Q at 16 MS/s each on one AXI4-Stream, and the block returns decoded, CRC-checked frames on a 64-bit AXI4-Stream, configured over AHB-Lite. It is one flat macro (`demod`) on ASAP7 at a 1.0 GHz core clock, with ten SRAM macros.
 
-![Routed layout of run 006](doc/routed.png)
+![Routed layout of run 009](doc/routed.png)
 
-The picture is the routed layout of run 006 (signal and clock wires over the cells; fill and the supply grid left out). The three context macros sit at the north-west, the six window macros along the north centre over the correlator, and the traceback macro at the north-east. Samples enter on the west edge and frames leave on the east edge. The placement coloured by unit is in `doc/placement_units.png` (run 005, the same placement).
+The picture is the routed layout of run 009 (signal and clock wires over the cells; fill and the supply grid left out). The three context macros sit at the north-west, the six window macros along the north centre over the correlator, and the traceback macro at the north-east. Samples enter on the west edge and frames leave on the east edge. The placement coloured by unit is in `doc/placement_units.png` (run 005).
 
 ## Status
 
-The design is **not signed off**. RTL is frozen (commit 0c7492c, outline fixed by commit 447f950). Run 008 is one `make signoff NUM_CORES=14` from a clean clone of the flow of commit 1ce3b01: GDS, the views, the whole sign-off command in both modes (`func`, `shift`) at SS, TT and FF, and all eleven of our own checks, which passed (run record 008). The sign-off command's verdict was
+The design is **not signed off** yet: every check of the sign-off command is met, and the record (`runs/signoff.csv`) is the one item open. RTL is frozen (commit 0c7492c, outline fixed by commit 447f950).
 
-    SIGNOFF FAIL demod (not signed off): 26 passed; failed: electrical; open: slack, record
+Run 008 is one `make signoff NUM_CORES=14` from a clean clone of the flow of commit 1ce3b01: GDS, the views, the whole sign-off command in both modes (`func`, `shift`) at SS, TT and FF, and all eleven of our own checks. It met every item except one hold endpoint at FF (-0.091 ps, a scan link inside the traceback; run record 008). Run 009 is `make signoff` in the same clone after the ECO stage learned to give the launching flop of such a link its RVT twin, which has the same outline and pins, so no wire changes (commit f5f7026; only the ECO stage and what follows it were redone). Its verdict was
 
-where electrical failed only because its pending row had nothing left under it: slew, capacitance and port buffers are met, and the row is removed. With that row gone, the items open are:
+    SIGNOFF FAIL demod (not signed off): 27 passed; failed: slack; open: record
 
-- **Hold**: setup is met in both modes at every corner (func +41.8 ps at SS); hold is met at SS (+11.8 ps) and TT (+6.2 ps) and missed at FF by 0.091 ps at one endpoint in each mode, a scan link inside the traceback (`u_traceback.request_c_data[16]` straight into the SI pin of `u_traceback.g_le_slot[10].survivor_data[8]`, a flop behind a clock gate). Four attempts so far: run 006 (repair at global route with 5 ps margin: 23 endpoints, -14.9 ps), run 006's ECO (stopped on router markers, below), run 007 (repair targets ahead of the one detailed route: `scan_in[8]`, -4.6 ps) and run 008 (30 ps more at the scan ports: those pass now).
-- **Record**: `runs/signoff.csv` is not yet written; it is written with `--record` once a run's figures settle.
-- **ECO**: the ECO stage is written and runs, but its router kept 1,773 M1 and M2 spacing markers through its second pass; a second detailed route of the unchanged routed database reports the same 1,772 markers, so they come from rerouting a finished database, not from the repair. The stage reports the extracted figures and passes the database through (`ECO=0`); in run 008 it read setup +34.9 ps, hold -0.1 ps, no slew or capacitance miss.
+where slack failed only because its pending row had nothing left under it: setup and hold are met in both modes at every corner (setup +41.8 ps at SS, hold +0.63 ps at FF). That row is removed, as is the electrical row after run 008 (run record 009). What stays open:
 
-Closed in runs 007 and 008: every hold miss of run 006 (SRAM inputs, traceback slots, the scan ports in both modes), the port buffers at the scan inputs, the slew miss of run 007 (32 pins of one 88-load net at up to 346 ps; global route's design repair now aims 20% under the limits, and the worst slew is 264 ps), and the Liberty view (read at each output pin's own capacitance, all 46 compared values agree with flat timing within 0.01 ps at SS and FF; integration note, Checks). `make signoff` runs both view checks (LEF, Liberty); both passed in run 008.
+- **Record**: `runs/signoff.csv` is not committed yet; the row stays in signoff/pending until it is.
+- **Hold margin**: hold at FF is met by 0.63 ps. The flat timing is the sign-off command's own, but a top-level session that reads this block's views may see a few picoseconds more (the sign-off command's guide reports 4 to 6 ps of hold lost inside a block at the top on this kit); no margin is kept for that here.
+- **ECO routing**: the ECO stage's repair with rerouting (`ECO=1`) stays off: a second detailed route of any routed database of this block reports about 1,772 M1 and M2 spacing markers, even with nothing changed (run record 006). Only repairs that change no wire run by default.
 
-The figures below are those of run 008 (flow commit 1ce3b01, frozen RTL 0c7492c) unless a row names another run.
+Closed in runs 007 to 009: every hold miss of run 006 (SRAM inputs, traceback slots, the scan ports in both modes), the port buffers at the scan inputs, the slew miss of run 007 (global route's design repair now aims 20% under the limits; worst slew 264 ps against 320), the last hold miss (ECO threshold-voltage swap), and the Liberty view (read at each output pin's own capacitance, all 46 compared values agree with flat timing within 0.01 ps at SS and FF; integration note, Checks). `make signoff` runs both view checks (LEF, Liberty); both passed in runs 008 and 009.
+
+The figures below are those of run 009 (flow commit f5f7026, frozen RTL 0c7492c), which equal run 008's except hold, unless a row names another run.
 
 | Target (requirement) | Limit | Measured | Source |
 |---|---|---|---|
-| Throughput | 768 MS/s | 768 MS/s (`bench_sample_msps`) | run 008 sign-off |
-| Bench runs | all pass | 13 of 13 items | run 008 sign-off |
-| Mutants | 85% of 30, 70% of 20 | passed; 3 control survivors listed by the tool (100, 101, 108); 100% and 85% in run 006 | run 008 sign-off |
-| Coverage | 90% of lines and branches | passed (3 of 3 items); 99.3% of lines, 98.2% of branches in run 006 | run 008 sign-off |
-| Size | about 50,000 cells | 77,007 cells after synthesis at H = 2; 84,580 after routing (without fill) | run 008 sign-off |
-| Core clock at SS, 5% OCV, 30 ps | 1.0 GHz | setup +41.8 ps (func, SS, extracted; `frame_tready` to the output FIFO); +156.5 ps at TT, +213.0 ps at FF; shift +4.55 ns | run 008 sign-off |
-| Fabric clock, 75 ps | 400 MHz | met (inside the setup figure above) | run 008 sign-off |
-| Hold, every mode and corner | met | **missed**: +11.8 ps at SS and +6.2 ps at TT in both modes; -0.091 ps at FF, one endpoint in each mode (a traceback scan link) | run 008 sign-off |
-| Clocks | tree built, slew, port-register spread | pass: core_clk mean arrival 318 ps at SS, skew 79.7 ps, port skew 30.7 ps at SS (fabric_clk 4.2 ps), clock slew 36.5 ps at TT | run 008 sign-off |
+| Throughput | 768 MS/s | 768 MS/s (`bench_sample_msps`) | runs 008 and 009 sign-off |
+| Bench runs | all pass | 13 of 13 items | runs 008 and 009 sign-off |
+| Mutants | 85% of 30, 70% of 20 | passed; 3 control survivors listed by the tool (100, 101, 108); 100% and 85% in run 006 | runs 008 and 009 sign-off |
+| Coverage | 90% of lines and branches | passed (3 of 3 items); 99.3% of lines, 98.2% of branches in run 006 | runs 008 and 009 sign-off |
+| Size | about 50,000 cells | 77,007 cells after synthesis at H = 2; 84,580 after routing (without fill) | runs 008 and 009 sign-off |
+| Core clock at SS, 5% OCV, 30 ps | 1.0 GHz | setup +41.8 ps (func, SS, extracted; `frame_tready` to the output FIFO); +156.5 ps at TT, +213.0 ps at FF; shift +4.55 ns | runs 008 and 009 sign-off |
+| Fabric clock, 75 ps | 400 MHz | met (inside the setup figure above) | runs 008 and 009 sign-off |
+| Hold, every mode and corner | met | met: +11.8 ps at SS, +6.2 ps at TT, +0.63 ps at FF in both modes | run 009 sign-off |
+| Clocks | tree built, slew, port-register spread | pass: core_clk mean arrival 318 ps at SS, skew 79.7 ps, port skew 30.7 ps at SS (fabric_clk 4.2 ps), clock slew 36.5 ps at TT | runs 008 and 009 sign-off |
 | Utilization at start | 46% | 46% with scan flops; 49% of the core after routing (16,552 um2 design area) | run 005; run 008 |
 | Outline | 3:2, long side east-west, fixed at RTL freeze | die 229.608 x 153.090 um (35,151 um2), core 225.288 x 148.770 um (33,516 um2) | run 006; the same die and core area in run 008 |
-| Electrical | Liberty's slew, capacitance and fanout | met: worst slew 264.2 ps at FF (at most 320), worst capacitance 17.4 fF (at most 23.04); a buffer at every port | run 008 sign-off |
-| Routing | no violation, no open or short | 0 router markers and 0 opens on 84,812 nets, 449,454 um of wire (M2 105,021, M3 166,561 um); 0 antenna violations | run 008 sign-off |
-| DRC | the flow's deck, no rule beyond a stock block's | 0 judged markers on 74 of 368 windows | run 008 sign-off |
-| LVS | every pin on its net | pass (traced from the GDS; the SRAMs are black boxes) | run 008 sign-off |
-| Static IR drop (requirement) | 2% per rail | 1.14% on VDD (8.0 mV at `u_context.u_back_ram`), 1.09% on VSS; estimate, since the SRAM power is the specification's | run 008 sign-off |
-| Power | as reported | 112.4 mW at the workload, 80.5 mW of it the SRAM figures (estimates) | run 008 sign-off |
+| Electrical | Liberty's slew, capacitance and fanout | met: worst slew 264.2 ps at FF (at most 320), worst capacitance 17.4 fF (at most 23.04); a buffer at every port | runs 008 and 009 sign-off |
+| Routing | no violation, no open or short | 0 router markers and 0 opens on 84,812 nets, 449,454 um of wire (M2 105,021, M3 166,561 um); 0 antenna violations | runs 008 and 009 sign-off |
+| DRC | the flow's deck, no rule beyond a stock block's | 0 judged markers on 74 of 368 windows | runs 008 and 009 sign-off |
+| LVS | every pin on its net | pass (traced from the GDS; the SRAMs are black boxes) | runs 008 and 009 sign-off |
+| Static IR drop (requirement) | 2% per rail | 1.14% on VDD (8.0 mV at `u_context.u_back_ram`), 1.09% on VSS; estimate, since the SRAM power is the specification's | runs 008 and 009 sign-off |
+| Power | as reported | 112.4 mW at the workload, 80.5 mW of it the SRAM figures (estimates) | runs 008 and 009 sign-off |
 | SLVT share | at most 25% | 4,507 of 84,580 cells (5.3%) after global route; the check passed on the final database | run 008 |
 | Scan | ten chains within 5% | 10 chains of 1,616 to 1,617 flops, 4 lockup latches (run 006); chain balance and the shift simulation through all ten chains on the final netlist pass (run 008) | `make scan-shift chain-balance` |
 | Context loop (requirement 7) | within 48 cycles | 23 cycles at the context macros on the final netlist (run 006); passes in run 008 | `make context-loop` |
 | M7 reserved tracks (requirement 9) | no shape | 0 shapes on 1,196 reserved tracks in the routed GDS (run 006); passes in run 008 | `make m7-tracks` |
 | Port-register skew | within the limit of the mean | sample 18.5, frame 11.6, AHB 8.7 ps at SS; 13.9, 9.8, 5.9 ps at FF (run 006); passes at SS and FF in run 008 | `make port-skew` |
-| Equivalence, RTL match, structure, crossings, gate-level simulation | sign-off bars | pass on the final netlist (gate-level simulation 18 of 18 items) | run 008 sign-off |
+| Equivalence, RTL match, structure, crossings, gate-level simulation | sign-off bars | pass on the final netlist (gate-level simulation 18 of 18 items) | runs 008 and 009 sign-off |
 
 Known shortfalls:
 
