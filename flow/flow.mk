@@ -1,6 +1,7 @@
 NUM_CORES ?= 4
-# ECO=1 repairs the routed database in the ECO stage; ECO=0 (the default)
-# passes it through unrepaired. In run 006 the ECO's router was left with
+# ECO=1 repairs the routed database in the ECO stage with rerouting; ECO=0
+# (the default) keeps to repairs that change no wire (threshold-voltage swaps
+# for hold, run record 009). In run 006 the ECO's router was left with
 # 1,773 M1 and M2 spacing markers that its second pass did not reduce, and a
 # second route of the unchanged routed database reports the same markers, so
 # the repair stays off (run record 006).
