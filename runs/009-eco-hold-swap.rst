@@ -42,8 +42,15 @@ Slack failed only on its pending row: ``nothing fails under the pending row demo
 
 The worst hold at FF is now +0.63 ps (67,158 timed endpoints). The other checks gave run 008's figures: electrical met (worst slew 264.2 ps, capacitance 17.4 fF), 0 router markers, 0 judged DRC markers on 74 of 368 windows, LVS, static drop 1.14% on VDD and 1.09% on VSS, power 112.4 mW, core_clk port skew 30.7 ps, clock slew 36.5 ps, gate-level simulation 18 of 18. All eleven of our own checks passed (scan shift 213 s, four-state 45 s, and the layout and view checks).
 
-The slack row is removed from signoff/pending. The record row remains: ``runs/signoff.csv`` is written by a sign-off run with ``--record`` on this database (below).
+The slack row is removed from signoff/pending.
 
-A sign-off run with ``--record`` on this database started at 17:59 (``signoff run signoff/demod.toml -j 12 -D build=build/demod --out build/signoff/record --record``).
+Record
+------
+
+``signoff run signoff/demod.toml -j 12 -D build=build/demod --out build/signoff/record --record`` on this database, 17:59 to 18:21, wrote ``runs/signoff.csv`` (14 figures, among them setup_slack_ns 0.041762 and hold_slack_ns 0.000628) and gave::
+
+   SIGNOFF FAIL demod (not signed off): 28 passed; failed: record; not applicable: frozen, antenna, rebuilt, levels, faults
+
+with ``fail pending/*: nothing fails under the pending row demod:record: remove the row``. The record is committed and the row removed, so signoff/pending is empty.
 
 The routed picture in the README (``doc/routed.png``) is drawn from this run's final database.
