@@ -53,4 +53,13 @@ Record
 
 with ``fail pending/*: nothing fails under the pending row demod:record: remove the row``. The record is committed and the row removed, so signoff/pending is empty.
 
+Verdict
+-------
+
+With the record committed and signoff/pending empty, ``signoff run signoff/demod.toml -j 14 -D build=build/demod --out build/signoff/final`` on the same database, 18:23 to 18:44, gave::
+
+   SIGNOFF PASS demod: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+
+with ``record 16 of 16 items passed``. This is a sign-off of run 009's database. That database comes from a clean-clone ``make signoff`` of commit 1ce3b01 (run 008) brought to f5f7026 by ``git pull`` and ``make signoff``, which redid the ECO stage onwards by content; one uninterrupted ``make signoff`` from a clean checkout of the final commit has not been run.
+
 The routed picture in the README (``doc/routed.png``) is drawn from this run's final database.

@@ -8,15 +8,15 @@ The picture is the routed layout of run 009 (signal and clock wires over the cel
 
 ## Status
 
-The design is **not signed off** yet: every check of the sign-off command is met on run 009's database, `runs/signoff.csv` is written, and signoff/pending is empty, but no sign-off run with this pending list and record has yet been recorded here with its verdict. RTL is frozen (commit 0c7492c, outline fixed by commit 447f950).
+**SIGNOFF PASS** on run 009's database: `signoff run signoff/demod.toml -j 14 -D build=build/demod` with the committed record and an empty signoff/pending, 18:23 to 18:44, gave `SIGNOFF PASS demod: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults` (run record 009). That database was built by `make signoff` from a clean clone (run 008, commit 1ce3b01) and brought to commit f5f7026 by `git pull` and `make signoff` again, which redid the ECO stage onwards; one uninterrupted `make signoff` from a clean checkout of the final commit has not been run, and no release has been made. RTL is frozen (commit 0c7492c, outline fixed by commit 447f950).
 
 Run 008 is one `make signoff NUM_CORES=14` from a clean clone of the flow of commit 1ce3b01: GDS, the views, the whole sign-off command in both modes (`func`, `shift`) at SS, TT and FF, and all eleven of our own checks. It met every item except one hold endpoint at FF (-0.091 ps, a scan link inside the traceback; run record 008). Run 009 is `make signoff` in the same clone after the ECO stage learned to give the launching flop of such a link its RVT twin, which has the same outline and pins, so no wire changes (commit f5f7026; only the ECO stage and what follows it were redone). Its verdict was
 
     SIGNOFF FAIL demod (not signed off): 27 passed; failed: slack; open: record
 
-where slack failed only because its pending row had nothing left under it: setup and hold are met in both modes at every corner (setup +41.8 ps at SS, hold +0.63 ps at FF). That row is removed, as is the electrical row after run 008 (run record 009). What stays open:
+where slack failed only because its pending row had nothing left under it: setup and hold are met in both modes at every corner (setup +41.8 ps at SS, hold +0.63 ps at FF). That row is removed, as is the electrical row after run 008 (run record 009). What stays open, none of it a sign-off check:
 
-- **Record**: `runs/signoff.csv` was written by `signoff run --record` on run 009's database (18:21); that run passed 28 checks and failed only on the record's pending row, which is removed (run record 009).
+- **Clean rebuild and release**: one uninterrupted `make signoff` from a clean checkout of the final commit (about 2 hours 10 minutes on this machine), then `signoff run --release`. Neither has run. `runs/signoff.csv` was written by `signoff run --record` on run 009's database (18:21).
 - **Hold margin**: hold at FF is met by 0.63 ps. The flat timing is the sign-off command's own, but a top-level session that reads this block's views may see a few picoseconds more (the sign-off command's guide reports 4 to 6 ps of hold lost inside a block at the top on this kit); no margin is kept for that here.
 - **ECO routing**: the ECO stage's repair with rerouting (`ECO=1`) stays off: a second detailed route of any routed database of this block reports about 1,772 M1 and M2 spacing markers, even with nothing changed (run record 006). Only repairs that change no wire run by default.
 
