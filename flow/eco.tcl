@@ -41,56 +41,75 @@ report_tns
 report_tns -min
 
 # HOLD BY THRESHOLD VOLTAGE
-# A hold miss on a path that runs from a flop's output straight into another
-# flop's scan input, with no cell between, is mended by giving the launching
-# LVT flop its RVT twin. The twin has the same outline and pins, so no wire
-# changes and nothing is routed again; its clock-to-output is slower at every
-# corner. In run 008 one such scan link inside the traceback missed hold by
-# 0.091 ps at FF. A swap stands only if the flop's own paths keep at least
-# 20 ps of setup and its hold path gains; otherwise it is undone.
-proc swap_for_hold {} {
-  set block [ord::get_db_block]
+# Hold at FF is raised to 8 ps on every endpoint where the data path allows,
+# because a top-level session that reads this block's views loses a few
+# picoseconds of hold inside it. Along each short path, from the launching
+# flop towards the endpoint, an LVT or SLVT cell takes its RVT twin. The twin
+# has the same outline and pins, so no wire changes and nothing is routed
+# again. A swap stands only if every path through the cell keeps 30 ps of
+# setup and the endpoint's hold grows; otherwise it is undone. In run 008 the
+# worst endpoint, a scan link inside the traceback, missed hold by 0.091 ps.
+proc worst_setup_through {pin} {
+  set worst 1e9
+  foreach path [find_timing_paths -through $pin -path_delay max -group_path_count 1] {
+    set worst [expr {min($worst, [get_property $path slack])}]
+  }
+  return $worst
+}
+proc hold_slack_at {pin} {
+  return [get_property [lindex [find_timing_paths -to $pin -path_delay min -group_path_count 1] 0] slack]
+}
+proc swap_for_hold {target floor} {
   set db [ord::get_db]
-  set swapped 0
-  set ends [find_timing_paths -path_delay min -slack_max 0 -group_path_count 100 -endpoint_path_count 1]
+  set ends [find_timing_paths -path_delay min -slack_max $target -group_path_count 100000 -endpoint_path_count 1]
+  # Path ends do not outlive a swap, so only their pins are kept.
+  set work {}
   foreach end $ends {
     set points [get_property $end points]
-    set pins {}
-    foreach point $points {
-      lappend pins [get_full_name [get_property $point pin]]
+    set drivers {}
+    foreach point [lrange $points 0 end-1] {
+      set pin [get_property $point pin]
+      if {[get_property $pin direction] eq "output"} {
+        lappend drivers $pin
+      }
     }
-    # The flop's output, then the scan input: a direct scan link.
-    if {[llength $pins] != 2 || ![string match */SI [lindex $pins 1]]} {
-      puts "ECO: hold path [join $pins { -> }] is no direct scan link; left for the repair"
-      continue
-    }
-    set output [get_property [lindex $points 0] pin]
-    set input [get_property [lindex $points 1] pin]
-    set inst [sta::sta_to_db_inst [$output instance]]
-    if {$inst eq "NULL"} { error "ECO: launching flop of [lindex $pins 0] not found" }
-    set name [$inst getName]
-    set old [[$inst getMaster] getName]
-    if {![regexp {^(.*)_ASAP7_75t_L$} $old -> base]} {
-      puts "ECO: $name is $old, no LVT cell; left for the repair"
-      continue
-    }
-    set twin [$db findMaster ${base}_ASAP7_75t_R]
-    if {$twin eq "NULL"} { error "ECO: no RVT twin of $old" }
-    set before [get_property $end slack]
-    $inst swapMaster $twin
-    set setup [get_property [lindex [find_timing_paths -through $output -path_delay max -group_path_count 1] 0] slack]
-    set after [get_property [lindex [find_timing_paths -to $input -path_delay min -group_path_count 1] 0] slack]
-    if {$setup < 20 || $after <= $before} {
-      $inst swapMaster [$db findMaster $old]
-      puts [format "ECO: %s to RVT undone: setup %.1f ps, hold %.2f to %.2f ps" $name $setup $before $after]
-    } else {
+    lappend work [list [get_property [lindex $points end] pin] $drivers]
+  }
+  puts "ECO: [llength $work] endpoints with hold under $target ps"
+
+  set swapped 0
+  set short 0
+  foreach item $work {
+    lassign $item endpoint drivers
+    set slack [hold_slack_at $endpoint]
+    foreach pin $drivers {
+      if {$slack >= $target} break
+      set inst [sta::sta_to_db_inst [$pin instance]]
+      if {$inst eq "NULL"} { error "ECO: no cell drives [get_full_name $pin]" }
+      set old [[$inst getMaster] getName]
+      if {![regexp {^(.*)_ASAP7_75t_(L|SL)$} $old -> base]} continue
+      set twin [$db findMaster ${base}_ASAP7_75t_R]
+      if {$twin eq "NULL"} continue
+      $inst swapMaster $twin
+      set setup [worst_setup_through $pin]
+      set after [hold_slack_at $endpoint]
+      if {$setup < $floor || $after <= $slack} {
+        $inst swapMaster [$db findMaster $old]
+        continue
+      }
+      puts [format "ECO: %s %s to %s: hold %.2f to %.2f ps at %s, setup through it %.1f ps" \
+        [$inst getName] $old [$twin getName] $slack $after [get_full_name $endpoint] $setup]
+      set slack $after
       incr swapped
-      puts [format "ECO: %s %s to %s: hold %.2f to %.2f ps at %s, setup through it %.1f ps" $name $old [$twin getName] $before $after [lindex $pins 1] $setup]
+    }
+    if {$slack < $target} {
+      incr short
+      puts [format "ECO: hold %.2f ps at %s, no further swap allowed" $slack [get_full_name $endpoint]]
     }
   }
-  return $swapped
+  puts "ECO: $swapped cells given their RVT twin for hold, $short endpoints left under $target ps"
 }
-puts "ECO: [swap_for_hold] flops given their RVT twin for hold"
+swap_for_hold 8 30
 
 if {![misses]} {
   puts "ECO: nothing missed; the routed database passes through with the swaps above"
