@@ -193,6 +193,29 @@ Each Liberty view is written by ``write_timing_model`` in a session that loads o
 - ``VDD`` and ``VSS`` are ``pg_pin`` groups, as in the kit's cells, and the cell area is the die area.
 - The clock pins carry ``min_clock_tree_path`` and ``max_clock_tree_path``. With ideal clocks at the top, OpenSTA takes ``max_clock_tree_path`` off every clock-to-output arc. On the routed database the arcs contain the tree's latency, so that is right. On a placed database the arcs contain none, while ``max_clock_tree_path`` still holds the delay through the clock gates (231 ps for ``core_clk`` at SS), so views of a placed database must not be used for the top's timing.
 
+Hold margin
+-----------
+
+Hold inside the block is met with margin at every corner, so that a top-level session, whose flat timing can read hold a few picoseconds worse inside a block, still meets it. The ECO stage gives the launching cells of short paths their RVT twins until each endpoint has 8 ps of hold on the stage's own extraction, wherever 30 ps of setup stays. In run 011 the sign-off timing gave these worst hold slacks, the same in both modes:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Corner
+     - Hold slack
+     - Endpoint
+   * - SS
+     - +21.6 ps
+     - ``u_traceback.g_stage_slot[15].stage_data[14]``
+   * - TT
+     - +12.1 ps
+     - ``u_config.u_registers.settings[90]`` from ``ahb_hwdata[24]``
+   * - FF
+     - +6.9 ps
+     - ``u_config.u_registers.settings[90]`` from ``ahb_hwdata[24]``
+
+The worst endpoint at TT and FF is an AHB input register. Its hold is timed against a minimum input delay of 0 after the ``fabric_clk`` edge at the port, so an AHB-Lite master at the top must not change its outputs sooner than that.
+
 SRAM views
 ----------
 

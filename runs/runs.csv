@@ -9,3 +9,4 @@ run,commit,H,stage reached,cells,cell area um2,utilization pct,WNS ps,TNS ps,hol
 008,0c7492c RTL / 1ce3b01 flow (make signoff in a clean clone),2,GDS and whole sign-off (SIGNOFF FAIL on a stale electrical row; open: slack, record),84580,13333 (standard cells only; sign-off figure cell_area),49,41.8,0,-0.091 (1 endpoint at FF),0,0,5.3,008-slew-and-scan-margin.rst
 009,0c7492c RTL / f5f7026 flow (make signoff in the clone of run 008; ECO stage onwards redone),2,GDS and whole sign-off (every check met; FAIL only on the stale slack row; open: record),84580,13333 (standard cells only; sign-off figure cell_area),49,41.8,0,+0.63 (FF),0,0,5.3,009-eco-hold-swap.rst
 010,0c7492c RTL / 13e9f00 flow (make signoff in a clean clone),2,GDS and whole sign-off (SIGNOFF PASS; 11 of 11 own checks),84580,13333 (standard cells only; sign-off figure cell_area),49,41.8,0,+0.63 (FF),0,0,5.3,010-clean-signoff-pass.rst
+011,0c7492c RTL / 02bbdae flow (make signoff in a clean clone),2,GDS and whole sign-off (SIGNOFF PASS; 11 of 11 own checks),84580,13333 (standard cells only; sign-off figure cell_area),49,37.8,0,+6.9 (FF),0,0,5.3,011-hold-margin.rst
