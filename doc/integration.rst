@@ -214,7 +214,7 @@ Hold inside the block is met with margin at every corner, so that a top-level se
      - +6.9 ps
      - ``u_config.u_registers.settings[90]`` from ``ahb_hwdata[24]``
 
-The worst endpoint at TT and FF is an AHB input register. Its hold is timed against a minimum input delay of 0 after the ``fabric_clk`` edge at the port, so an AHB-Lite master at the top must not change its outputs sooner than that.
+The worst endpoint at TT and FF is an AHB input register. Its hold is timed with the minimum input delay of 0 from the mean clock arrival (see Clocks and port budgets), so an AHB-Lite master at the top must not change its outputs earlier than that.
 
 SRAM views
 ----------
