@@ -78,6 +78,18 @@ All eleven of our own checks passed (``signoff: 0 own checks failed outside sign
 
 The worst setup path is unchanged (``frame_tready`` into the output FIFO); it lost 4 ps because some swapped flops feed its cone at SS. The sign-off command reads hold at FF 0.7 ps below the ECO stage's extraction (6.9 against 7.6 ps), so the swap target of 8 ps gives about 7 ps at sign-off. The worst hold endpoint is now an AHB input, whose hold also depends on the top's own input budget.
 
+Record and release
+------------------
+
+``signoff run signoff/demod.toml -j 14 -D build=build/demod --out build/signoff/record --record`` on this database, 01:17 to 01:39, wrote ``runs/signoff.csv`` (setup_slack_ns 0.037816, hold_slack_ns 0.006915, power_mw 112.337) and gave ``SIGNOFF PASS demod: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record``. The file is committed in 627213a.
+
+The clone was then brought to commit 627213a, which differs from 02bbdae only in documents and run records, so no stage was redone. ``signoff run signoff/demod.toml --release -j 14 -D build=build/demod --out build/signoff/release``, 01:40 to 01:58, gave::
+
+   PASS  record       16 of 16 items passed, 0 s
+   SIGNOFF PASS demod: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+
+Its report marks the run as a release with no check left out. This is release 1.0.
+
 Not done
 --------
 

@@ -12,12 +12,21 @@ The picture is the routed layout of run 009 (signal and clock wires over the cel
 
 Run 010, the same command on a clean clone of commit 13e9f00, had also given SIGNOFF PASS, with hold at FF met by only 0.63 ps. In run 011 the ECO stage gives 383 launching cells of short paths their RVT twins (same outline and pins, no wire changed) wherever 30 ps of setup stays, which raised hold at FF to +6.9 ps for 4 ps of setup at SS (run record 011). This keeps the 4 to 6 ps of hold that the sign-off command's guide reports a block can lose in flat timing at the top on this kit.
 
-What stays open, none of it a sign-off check:
+What stays open, not a sign-off check:
 
-- **Release**: `signoff run --release` has not run.
 - **ECO routing**: the ECO stage's repair with rerouting (`ECO=1`) stays off: a second detailed route of any routed database of this block reports about 1,772 M1 and M2 spacing markers, even with nothing changed (run record 006). Only repairs that change no wire run by default.
 
 Closed in runs 007 to 011: every hold miss of run 006 (SRAM inputs, traceback slots, the scan ports in both modes), the port buffers at the scan inputs, the slew miss of run 007 (global route's design repair now aims 20% under the limits; worst slew 264 ps against 320), the last hold miss (ECO threshold-voltage swap, run 009), the Liberty view (read at each output pin's own capacitance, all 46 compared values agree with flat timing within 0.01 ps at SS and FF; integration note, Checks), the clean rebuild (run 010) and the hold margin at FF (run 011). `make signoff` runs both view checks (LEF, Liberty); both passed in runs 008 to 011.
+
+## Release 1.0
+
+Release 1.0 is commit 627213a, whose flow, RTL and constraints equal those of commit 02bbdae. Its figures are those of run 011:
+
+- `make signoff NUM_CORES=14` from a clean clone of 02bbdae (22:59 to 01:16): `SIGNOFF PASS demod: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults`, and 11 of 11 own checks passed.
+- `signoff run --record` on that database wrote `runs/signoff.csv` (commit 627213a).
+- `signoff run signoff/demod.toml --release -j 14 -D build=build/demod` in that clone at commit 627213a (01:40 to 01:58): `SIGNOFF PASS demod: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults`, with the record's 16 of 16 items passed.
+
+The hand-off views (GDS, LEF, Liberty at SS and FF, netlist, SPEF, SDC of each mode and the pin order file) are built by `make views`, which `make signoff` runs, and are not committed. Figures that rest on the typical-only SRAM views (timing through the SRAMs, power and IR drop) are estimates (integration note, SRAM views).
 
 The figures below are those of run 011 (flow commit 02bbdae, frozen RTL 0c7492c) unless a row names another run.
 
