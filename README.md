@@ -101,4 +101,4 @@ The project needs the installed tools of the `chip` machine: OpenROAD and OpenRO
 | `make scan-shift four-state context-loop` | our gate-level checks on `final.v`: a shift through all ten chains, a four-state run, the context loop's latency |
 | `make m7-tracks slvt-share port-skew chain-balance utilization` | our layout checks on `final.odb`, `final.gds` and the LEF |
 
-`make ci` took 9 minutes from a clean clone of commit 3cc0211 with an empty HOME (10 steps passed; 18:50:03 to 18:59:00), 8.5 minutes from a clean clone of commit b5bff6a with an empty HOME (10 steps passed; log 14:11:37 to 14:20:08, beside the synthesis of run 008), 19 minutes on commit 0cfb25a, 17.7 minutes on commit a521eeb and 15.9 minutes on commit 8c49bec. `make signoff` ran as one command from a clean checkout in run 007 (4 hours 41 minutes on 14 threads), in run 008 (on 14 threads: 18 minutes to the clock tree in its first start, then 1 hour 50 minutes from global route to the end), in run 010 (on 14 threads: 2 hours 10 minutes in one start, 1 hour 5 minutes of it in detailed route) and in run 011 (2 hours 17 minutes). `build/` should be a link to a folder outside the checkout (for example under `/var/cache`). Stages redo themselves only when the content of their inputs changes, and the same inputs give the same databases.
+`make ci` took 9 minutes from a clean clone of commit b77d18c with an empty HOME (10 steps passed; 02:08:25 to 02:17:38), 9 minutes from a clean clone of commit 3cc0211 (10 steps passed), 8.5 minutes from a clean clone of commit b5bff6a with an empty HOME (10 steps passed; log 14:11:37 to 14:20:08, beside the synthesis of run 008), 19 minutes on commit 0cfb25a, 17.7 minutes on commit a521eeb and 15.9 minutes on commit 8c49bec. `make signoff` ran as one command from a clean checkout in run 007 (4 hours 41 minutes on 14 threads), in run 008 (on 14 threads: 18 minutes to the clock tree in its first start, then 1 hour 50 minutes from global route to the end), in run 010 (on 14 threads: 2 hours 10 minutes in one start, 1 hour 5 minutes of it in detailed route) and in run 011 (2 hours 17 minutes). `build/` should be a link to a folder outside the checkout (for example under `/var/cache`). Stages redo themselves only when the content of their inputs changes, and the same inputs give the same databases.
