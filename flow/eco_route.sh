@@ -5,6 +5,32 @@ tech_lef=$2
 logs=$build/logs
 : > "$build/9_eco_released.txt"
 
+# ECO_ROUTE=full: one detailed route of the whole database
+# (flow/eco_full_route.tcl). Where it stops with DRT-1231, the net of the pin
+# that it names loses its wires too and the route runs again, up to three
+# times.
+if [ "${ECO_ROUTE:-held}" = full ]; then
+  : > "$build/9_eco_destroy.txt"
+  for attempt in 1 2 3 4; do
+    if ECO_DESTROY_FILE=$build/9_eco_destroy.txt ${OPENROAD:-openroad} -exit -no_init -threads "$NUM_CORES" \
+        flow/eco_full_route.tcl > "$logs/9_eco_full_route_$attempt.log" 2>&1; then
+      grep "ECO route: " "$logs/9_eco_full_route_$attempt.log"
+      exit 0
+    fi
+    pins=$(sed -n 's/.*\[ERROR DRT-1231\] Pin \(.*\) does not have access point.*/\1/p' "$logs/9_eco_full_route_$attempt.log")
+    if [ -z "$pins" ] || [ "$attempt" = 4 ]; then
+      tail -20 "$logs/9_eco_full_route_$attempt.log"
+      exit 1
+    fi
+    # The net of each named pin, read from the database.
+    PINS="$pins" ${OPENROAD:-openroad} -exit -no_init flow/eco_pin_nets.tcl \
+      > "$logs/9_eco_pin_nets_$attempt.log" 2>&1 || { tail -5 "$logs/9_eco_pin_nets_$attempt.log"; exit 1; }
+    sed -n 's/^pin net: //p' "$logs/9_eco_pin_nets_$attempt.log" >> "$build/9_eco_destroy.txt"
+    echo "ECO route: DRT-1231 on $(echo "$pins" | wc -l) pins; their nets lose their wires too"
+  done
+  exit 1
+fi
+
 # Held wires on M1 and M2 across a new or resized cell can leave a pin that
 # the router reaches only through them: their nets are released from the
 # start.

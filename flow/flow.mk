@@ -20,7 +20,11 @@ include flow/config.mk
 
 ECO_HOLD_MARGIN ?= 0
 ECO_ROUTE_NOOP ?= 0
-export ECO ECO_HOLD_MARGIN ECO_ROUTE_NOOP NUM_CORES PLATFORM_DIR DONT_USE_CELLS PLACE_TIMING_DRIVEN BUILD_DIR DIE_WIDTH
+# ECO_ROUTE=held routes only the touched nets, with every other net held as
+# special wiring (flow/eco_route.sh); ECO_ROUTE=full routes the whole
+# database once, every net ordinary (flow/eco_full_route.tcl).
+ECO_ROUTE ?= held
+export ECO ECO_HOLD_MARGIN ECO_ROUTE_NOOP ECO_ROUTE NUM_CORES PLATFORM_DIR DONT_USE_CELLS PLACE_TIMING_DRIVEN BUILD_DIR DIE_WIDTH
 export SDC_FUNC := $(abspath flow/demod_func.sdc)
 HASH_DIR := $(BUILD_DIR)/hashes
 LOG_DIR := $(BUILD_DIR)/logs
@@ -103,9 +107,9 @@ $(HASH_DIR)/global_route.sha256: $(CTS_DB)
 $(HASH_DIR)/detail_route.sha256: HASHED = flow/detail_route.tcl flow/libraries.tcl $(GRT_DB)
 $(HASH_DIR)/detail_route.sha256: SETTINGS =
 $(HASH_DIR)/detail_route.sha256: $(GRT_DB)
-$(HASH_DIR)/eco.sha256: HASHED = flow/eco.tcl flow/eco_extract.tcl flow/eco_def.py flow/eco_route.tcl flow/eco_route.sh flow/eco_merge.tcl \
+$(HASH_DIR)/eco.sha256: HASHED = flow/eco.tcl flow/eco_extract.tcl flow/eco_def.py flow/eco_route.tcl flow/eco_route.sh flow/eco_merge.tcl flow/eco_full_route.tcl flow/eco_pin_nets.tcl \
   flow/libraries.tcl $(SDC_FUNC) $(ROUTE_DB)
-$(HASH_DIR)/eco.sha256: SETTINGS = $(ECO) $(ECO_HOLD_MARGIN) $(ECO_ROUTE_NOOP) $(SLOW_LIB_FILES) $(FAST_LIB_FILES)
+$(HASH_DIR)/eco.sha256: SETTINGS = $(ECO) $(ECO_HOLD_MARGIN) $(ECO_ROUTE_NOOP) $(ECO_ROUTE) $(SLOW_LIB_FILES) $(FAST_LIB_FILES)
 $(HASH_DIR)/eco.sha256: $(ROUTE_DB)
 $(HASH_DIR)/finish.sha256: HASHED = flow/finish.tcl flow/libraries.tcl $(ECO_DB)
 $(HASH_DIR)/finish.sha256: SETTINGS =
