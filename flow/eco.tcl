@@ -257,10 +257,11 @@ puts "ECO: [dict size $rip] nets to reroute, $ripped of them had wires"
 global_route -end_incremental
 
 # HAND-OVER TO THE ROUTE
-# The router is run on a DEF in a session of its own (flow/eco_route.tcl),
-# with every other net held as fixed special wiring: on this database a
-# second detailed route of the whole block stops with DRT-1231 on a pin of an
-# untouched net (run record 012).
+# ECO_ROUTE=full routes this database as it is (flow/eco_full_route.tcl).
+# ECO_ROUTE=held runs the router on a DEF in a session of its own
+# (flow/eco_route.tcl), with every other net held as fixed special wiring,
+# since on the machine of run 012 a second detailed route of the whole block
+# stopped with DRT-1231 on a pin of an untouched net (run record 012).
 write_db $::env(BUILD_DIR)/9_eco_unrouted.odb
 write_def $::env(BUILD_DIR)/9_eco_patched.def
 # A DEF does not carry dont_touch: the merge sets it again from this list.

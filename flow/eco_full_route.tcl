@@ -30,11 +30,22 @@ if {[info exists ::env(ECO_DESTROY_FILE)] && [file exists $::env(ECO_DESTROY_FIL
 puts "ECO route: wires of $destroyed more nets destroyed after DRT-1231"
 
 # DETAILED ROUTE
-# As in the detailed-route stage, with the same seed.
-detailed_route -or_seed 42 \
-  -output_drc $::env(BUILD_DIR)/reports/eco_route_drc.rpt -verbose 1
-puts "ECO route: [drt::detailed_route_num_drvs] router markers"
-check_antennas
+# As in the detailed-route stage, with the same seed. With no net left
+# without wires (ECO_ROUTE_NOOP=1), the router is not run and the routed
+# database passes through: a route of the whole unchanged block would rip up
+# and reroute finished nets (run record 006).
+set unwired 0
+foreach net [$block getNets] {
+  if {[$net getSigType] in {POWER GROUND} || [$net isSpecial] || [$net getWire] ne "NULL"} continue
+  if {[llength [$net getITerms]] + [llength [$net getBTerms]] >= 2} { incr unwired }
+}
+puts "ECO route: $unwired nets without wires"
+if {$unwired > 0} {
+  detailed_route -or_seed 42 \
+    -output_drc $::env(BUILD_DIR)/reports/eco_route_drc.rpt -verbose 1
+  puts "ECO route: [drt::detailed_route_num_drvs] router markers"
+  check_antennas
+}
 
 # FILL
 # As in the detailed-route stage.

@@ -177,12 +177,13 @@ $(ROUTE_DB): $(HASH_DIR)/detail_route.sha256
 
 # The ECO stage extracts the routed block in a session of its own, then
 # repairs what the extracted timing misses and reroutes the touched nets.
-# Where the repair touched nets, the eco stage hands a patched DEF and the
-# list of those nets to the ECO route (flow/eco_route.sh): the other nets are
-# held as special wiring, the touched ones are routed in a scratch session,
-# spliced back and read into the stage's database, where the router's check
-# judges the merged wiring; held nets beside a marker are routed again in the
-# next round, for up to five rounds.
+# Where the repair touched nets, the eco stage hands them to the ECO route
+# (flow/eco_route.sh). With ECO_ROUTE=full one detailed route of the whole
+# database routes them, every net ordinary. With ECO_ROUTE=held the other
+# nets are held as special wiring, the touched ones are routed in a scratch
+# session, spliced back and read into the stage's database, where the
+# router's check judges the merged wiring; held nets beside a marker are
+# routed again in the next round, for up to five rounds.
 $(ECO_DB): $(HASH_DIR)/eco.sha256
 	@mkdir -p $(BUILD_DIR)/reports
 	$(call RUN_STAGE,9_extract,eco_extract)
