@@ -8,8 +8,9 @@ logs=$build/logs
 # ECO_ROUTE=full: one detailed route of the whole database
 # (flow/eco_full_route.tcl). Where it stops with DRT-1231, the net of the pin
 # that it names loses its wires too and the route runs again, up to three
-# times.
-if [ "${ECO_ROUTE:-held}" = full ]; then
+# times. In run 015 the first route stopped so in its third pass, on the SI
+# pins of two unchanged flops, and the second ended with 0 markers.
+if [ "${ECO_ROUTE:-full}" = full ]; then
   : > "$build/9_eco_destroy.txt"
   for attempt in 1 2 3 4; do
     if ECO_DESTROY_FILE=$build/9_eco_destroy.txt ${OPENROAD:-openroad} -exit -no_init -threads "$NUM_CORES" \

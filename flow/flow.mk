@@ -1,8 +1,7 @@
 NUM_CORES ?= 4
 # ECO=1 (the default) repairs what the extracted timing of the routed
-# database misses and reroutes the nets that the repair touched, holding every
-# other net as fixed wiring (run record 012). ECO=0 keeps to the
-# threshold-voltage swaps, which change no wire.
+# database misses and reroutes the nets that the repair touched (ECO_ROUTE
+# below). ECO=0 keeps to the threshold-voltage swaps, which change no wire.
 ECO ?= 1
 FLOW_HOME ?= /opt/orfs/flow
 PLATFORM_DIR := $(FLOW_HOME)/platforms/asap7
@@ -20,10 +19,13 @@ include flow/config.mk
 
 ECO_HOLD_MARGIN ?= 0
 ECO_ROUTE_NOOP ?= 0
-# ECO_ROUTE=held routes only the touched nets, with every other net held as
-# special wiring (flow/eco_route.sh); ECO_ROUTE=full routes the whole
-# database once, every net ordinary (flow/eco_full_route.tcl).
-ECO_ROUTE ?= held
+# ECO_ROUTE=full (the default) routes the whole database once, every net
+# ordinary (flow/eco_full_route.tcl): in run 015 it routed a 341-buffer hold
+# repair to 0 markers and the sign-off command passed. ECO_ROUTE=held routes
+# only the touched nets, with every other net held as special wiring
+# (flow/eco_route.sh), which is faster but left corner-spacing markers
+# against the held wiring in run 014.
+ECO_ROUTE ?= full
 export ECO ECO_HOLD_MARGIN ECO_ROUTE_NOOP ECO_ROUTE NUM_CORES PLATFORM_DIR DONT_USE_CELLS PLACE_TIMING_DRIVEN BUILD_DIR DIE_WIDTH
 export SDC_FUNC := $(abspath flow/demod_func.sdc)
 HASH_DIR := $(BUILD_DIR)/hashes
