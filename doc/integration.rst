@@ -263,7 +263,7 @@ Spare cells are placed for later changes in the metal layers only. They stand in
    * - ``TIELOx1``, each holding up to 13 spare inputs low
      - 4
 
-Every input is tied low and every output is open. The gates and ties are ``dont_touch``, and so are the tie nets. The flops take ``core_clk`` from the tree, with D, SI and SE tied low, and are on no scan chain. Their instance names start with ``spare_c`` and the cluster number. The clusters are created after global placement and legalised with the rest, so a cluster spreads over a few rows. No change has used them yet, and the ECO route that such a change would go through has not yet routed a real repair to zero markers: in run 014 it left M2 and M3 corner-to-corner spacing markers against the held wiring, which its own check found and stopped on. The table below gives each cluster's extent in the final database of run 013, as ``make spare-report`` prints it (32 clusters, 864 cells, 1.0% of the block's cells).
+Every input is tied low and every output is open. The gates and ties are ``dont_touch``, and so are the tie nets. The flops take ``core_clk`` from the tree, with D, SI and SE tied low, and are on no scan chain. Their instance names start with ``spare_c`` and the cluster number. The clusters are created after global placement and legalised with the rest, so a cluster spreads over a few rows. No change has used them yet. The ECO route that such a change goes through routed a real repair (341 hold buffers) to zero router markers in run 015, by one detailed route of the whole block (``ECO_ROUTE=full``); a metal-only change would be routed the same way, and the router may then move wires of untouched nets too. The table below gives each cluster's extent in the final database of run 013, as ``make spare-report`` prints it (32 clusters, 864 cells, 1.0% of the block's cells).
 
 .. list-table::
    :header-rows: 1

@@ -8,7 +8,7 @@ The picture is the routed layout of run 013 (signal and clock wires over the cel
 
 ## Status
 
-Release 1.1 is signed off: one `make signoff NUM_CORES=14` in a clean clone of commit 32d3416 (run 013) gave `SIGNOFF PASS demod: 29 passed`, with an empty signoff/pending, and all eleven of our own checks passed. It adds decap cells, spare cells and an ECO route to release 1.0, on the same frozen RTL (commit 0c7492c) and outline. The flow at the current commit differs from release 1.1's only in the ECO and finish stages (run record 014); `make signoff` of commit c65ec1c on run 014's routed database also gave SIGNOFF PASS (28 passed; the lock check was not applicable in that clone, which did not stand beside the locked copy) and 11 of 11 own checks. Run records are in `runs/`, one for each run, and `runs/runs.csv` lists them.
+Release 1.1 is signed off: one `make signoff NUM_CORES=14` in a clean clone of commit 32d3416 (run 013) gave `SIGNOFF PASS demod: 29 passed`, with an empty signoff/pending, and all eleven of our own checks passed. It adds decap cells, spare cells and an ECO route to release 1.0, on the same frozen RTL (commit 0c7492c) and outline. The flow at the current commit differs from release 1.1's only in the ECO and finish stages: the ECO route now routes a repair by one detailed route of the whole database (`ECO_ROUTE=full`, the default since commit 119f17d). In run 015 it routed a hold repair of 341 buffers on a routed database of release 1.1's flow to 0 router markers, and `make signoff ECO_HOLD_MARGIN=9` then gave SIGNOFF PASS (28 passed; the lock check was not applicable in that clone, which did not stand beside the locked copy) and 11 of 11 own checks. Run records are in `runs/`, one for each run, and `runs/runs.csv` lists them.
 
 Open, and not a sign-off check:
 
@@ -16,7 +16,7 @@ Open, and not a sign-off check:
 - The synthesized size (77,007 cells) is well above the planned 50,000 cells, and the tree, the hold repair and the spare cells bring it to 85,507 (run 013).
 - The bench's nine runs take 176 s of simulation (run 013), against the 40 s that the sign-off tool suggests.
 - Dynamic drop is not judged. The decaps rest on the derivation in the integration note (Decoupling), and their capacitance is an estimate.
-- tool: a real repair through the ECO route is not shown routed to zero markers. The ECO route holds the untouched nets as special wiring, since a second route of the whole database stopped with DRT-1231 on the machine before (run record 012; on run 014's machine such a route passed its first pass without it, but came down only from 2,336 to 1,795 markers in its second and had not ended), and the router does not keep the nets that it routes to the M2 and M3 corner-to-corner spacing against special wiring. In run 014 a hold repair to 9 ps (341 buffers) routed with 0 router markers, and the sign-off command then found 216 such markers; rounds that route the nets beside them again came down to 116 and no further (run record 014). Our own check stands in: since commit c1ca27c the ECO stage runs the router's check on the merged wiring and stops on such a marker, and the finish stage stops on a supply pin on no net (run 014's first try had left the new cells and the fill unconnected). An ECO with nothing changed routed to zero markers with the routed database's wire and slack (run 012, before the merge's check was added; not run since). In release 1.1 (run 013) the ECO stage needed no repair beyond threshold-voltage swaps, which change no wire, and its database passed sign-off.
+- The ECO route of a real repair reroutes the whole block, about an hour on 14 threads (run 015). Its first try there stopped in its third pass with DRT-1231 on two pins of untouched nets, and the stage then destroyed those nets' wires too and routed again, as the sign-off command's closing guide advises; the repeat ended clean. The faster held route (`ECO_ROUTE=held`), which routes only the touched nets against the others held as special wiring, leaves M2 and M3 corner-to-corner spacing markers against that wiring, and its own check stops the stage on them (run record 014). No change has used the spare cells yet.
 - The SRAM macros have typical views only, so timing through them, power and IR drop are estimates (integration note, SRAM views).
 - The same inputs give the same databases on one machine (runs 010 and 011). Run 013 ran on another machine of this kind (Debian 13, OpenROAD 26Q2), where the same global-route stage gave 1,849 hold buffers and 18,551 decaps against 1,857 and 18,550 in the trial of run 012 on the machine before. On a third machine, the flow of release 1.0 gave 21,999 router markers after the first pass (run 011: 21,780), 366 threshold-voltage swaps (383), setup +35.6 ps at SS (+37.8), hold +6.74 ps at FF (+6.9) and 449,392 um of wire (449,454), also with SIGNOFF PASS. Run 014, on a machine of this kind with AMD EPYC cores, gave 1,857 hold buffers and 18,550 decaps, 21,782 router markers after the first pass, 451,030 um of wire, and, with the flow of commit c65ec1c, setup +22.9 ps at SS and hold +6.7 ps at FF. Figures from another machine can differ by that much.
 
@@ -89,7 +89,7 @@ The project needs the installed tools of the `chip` machine: OpenROAD and OpenRO
 | `make cases` | regenerate `tests/cases/` from the model |
 | `make model-test` | the model's pytest suite |
 | `make bench` | `signoff --only lock,design,bench` |
-| `make synth floorplan scan_swap pdn place scan_stitch detail_place cts global_route detail_route eco finish gds` | the flow stages, each saving its database in `build/demod/`; `make gds` builds everything up to `final.gds`; `ECO=0` keeps the ECO stage to threshold-voltage swaps |
+| `make synth floorplan scan_swap pdn place scan_stitch detail_place cts global_route detail_route eco finish gds` | the flow stages, each saving its database in `build/demod/`; `make gds` builds everything up to `final.gds`; `ECO=0` keeps the ECO stage to threshold-voltage swaps; `ECO_HOLD_MARGIN=9` asks the ECO stage for a hold repair to 9 ps at FF; `ECO_ROUTE=held` routes the repair's nets alone against the others held (faster, but see the open items) |
 | `make pictures` | `doc/routed.png` and `doc/placement_units.png` from the final and the detailed-placement databases |
 | `make views` | the hand-off views from `final.odb`: LEF, Liberty at SS and FF, netlist, SPEF, SDC of each mode, pin order file (integration note) |
 | `make check_views` | the LEF read back with the technology LEF and held to the layout and the reserved tracks; the Liberty views against flat timing at a few ports of each interface |
@@ -99,4 +99,4 @@ The project needs the installed tools of the `chip` machine: OpenROAD and OpenRO
 | `make m7-tracks slvt-share port-skew chain-balance utilization` | our layout checks on `final.odb`, `final.gds` and the LEF |
 | `make spare-report` | the spare-cell clusters of `final.odb`, as the integration note lists them |
 
-`make ci` took 12 minutes from a clean clone of commit f00bba1 with an empty HOME (10 passed, 0 failed), while a router trial shared the machine. `make signoff` took 5 h 15 min in run 013 (on 14 threads, 3 h 8 min of it in detailed route, 37 GB at most); in run 014, on faster cores, synthesis to detailed route took 2 h 6 min (1 h 26 min of it in detailed route) and the ECO stage to the end of `make signoff` 50 minutes. `build/` should be a link to a folder outside the checkout (for example under `/var/cache`). Stages redo themselves only when the content of their inputs changes.
+`make ci` took 13 minutes from a clean clone of commit 119f17d with an empty HOME (10 passed, 0 failed), while two flow runs shared the machine. `make signoff` took 5 h 15 min in run 013 (on 14 threads, 3 h 8 min of it in detailed route, 37 GB at most); in run 014, on faster cores, synthesis to detailed route took 2 h 6 min (1 h 26 min of it in detailed route) and the ECO stage to the end of `make signoff` 50 minutes; in run 015 the ECO stage with a hold repair and its route of the whole block took 1 h 44 min, and `make signoff` from the routed database 2 h 27 min. `build/` should be a link to a folder outside the checkout (for example under `/var/cache`). Stages redo themselves only when the content of their inputs changes.
