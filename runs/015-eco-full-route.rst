@@ -96,4 +96,4 @@ What is not shown
 - The held route (``ECO_ROUTE=held``) still leaves corner-spacing markers against held special wiring on a real repair (run record 014); its merge check stops the stage on them. It is no longer the default.
 - A repair on the machine of run 012 has not been routed this way, and DRT-1231 came there in the first pass; the repeat with the named nets' wires destroyed is what the closing guide advises, and was needed once here.
 - A route of the whole database costs about as much as the first detailed route (1 h 1 min on 14 threads here, against 1 h 26 min for the first route), so an ECO with a real repair adds about an hour to ``make signoff``.
-- The figures come from one machine; run 013's machine gives different figures for the same flow (README, spread between machines).
+- The figures come from one machine; run 013's machine gives different figures for the same flow (README, open items).
