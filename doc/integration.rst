@@ -568,7 +568,7 @@ Hold inside the block is met with margin at every corner, so that a top-level se
 
 The worst endpoint at TT and FF is an AHB input register. Its hold is timed with the minimum input delay of 0 from the mean clock arrival (see Clocks and port budgets), so an AHB-Lite master at the top must not change its outputs earlier than that.
 
-Where a top needs more hold margin inside the block, ``make signoff ECO_HOLD_MARGIN=9`` adds a hold repair to 9 ps on the stage's extraction and routes it with the rest of the block. In run 015 this added 341 hold buffers and raised the worst hold at FF from +6.7 to +8.1 ps (``ahb_hwdata[23]`` to ``u_config.u_registers.settings[23]``), with setup at SS at +22.8 ps, and the block signed off; it costs about an hour of routing.
+Where a top needs more hold margin inside the block, ``make signoff ECO_HOLD_MARGIN=9`` adds a hold repair to 9 ps on the stage's extraction and routes it with the rest of the block. In run 015 this added 341 hold buffers and raised the worst hold at FF from +6.7 ps (run 014, the same routed database with the swaps alone) to +8.1 ps (``ahb_hwdata[23]`` to ``u_config.u_registers.settings[23]``), with setup at SS at +22.8 ps, and the block signed off; it costs about an hour of routing.
 
 SRAM views
 ----------
