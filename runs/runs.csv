@@ -14,3 +14,4 @@ run,commit,H,stage reached,cells,cell area um2,utilization pct,WNS ps,TNS ps,hol
 013,0c7492c RTL / 32d3416 flow (make signoff in a clean clone; release 1.1),2,GDS and whole sign-off (SIGNOFF PASS; 11 of 11 own checks),85507,13437 (standard cells only; sign-off figure cell_area),49.7,18.9,0,+6.5 (FF),0,0,5.3,013-release-1.1.rst
 014,0c7492c RTL / 32d3416 flow to detailed route; ECO and finish of c65ec1c (ECO trials with a hold repair to 9 ps; make signoff with the default ECO),2,"GDS and whole sign-off at c65ec1c (SIGNOFF PASS, lock not applicable; 11 of 11 own checks); real-repair ECO route left corner-spacing markers",85513,,,22.9,0,+6.7 (FF),0,0,5.3,014-eco-real-repair.rst
 015,0c7492c RTL / 32d3416 flow to detailed route (run 014's routed database); ECO and onward of 14b2580 (hold repair to 9 ps; whole-database ECO route),2,"GDS and whole sign-off (SIGNOFF PASS, lock not applicable; 11 of 11 own checks); ECO route of 684 nets to 0 router markers",85854,13472 (standard cells only; sign-off figure cell_area),49.8,22.8,0,+8.1 (FF),0,0,5.3,015-eco-full-route.rst
+016,0c7492c RTL / 119f17d flow (make signoff in a clean clone beside the locked copy),2,GDS and whole sign-off (SIGNOFF PASS 29 passed; 11 of 11 own checks),85513,,,22.9,0,+6.7 (FF),0,0,5.3,016-clean-signoff-head.rst

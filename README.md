@@ -8,7 +8,7 @@ The picture is the routed layout of run 013 (signal and clock wires over the cel
 
 ## Status
 
-Release 1.1 is signed off: one `make signoff NUM_CORES=14` in a clean clone of commit 32d3416 (run 013) gave `SIGNOFF PASS demod: 29 passed`, with an empty signoff/pending, and all eleven of our own checks passed. It adds decap cells, spare cells and an ECO route to release 1.0, on the same frozen RTL (commit 0c7492c) and outline. The flow at the current commit differs from release 1.1's only in the ECO and finish stages: the ECO route now routes a repair by one detailed route of the whole database (`ECO_ROUTE=full`, the default since commit 119f17d). In run 015 it routed a hold repair of 341 buffers on a routed database of release 1.1's flow to 0 router markers, and `make signoff ECO_HOLD_MARGIN=9` then gave SIGNOFF PASS (28 passed; the lock check was not applicable in that clone, which did not stand beside the locked copy) and 11 of 11 own checks. Run records are in `runs/`, one for each run, and `runs/runs.csv` lists them.
+Release 1.1 is signed off: one `make signoff NUM_CORES=14` in a clean clone of commit 32d3416 (run 013) gave `SIGNOFF PASS demod: 29 passed`, with an empty signoff/pending, and all eleven of our own checks passed. It adds decap cells, spare cells and an ECO route to release 1.0, on the same frozen RTL (commit 0c7492c) and outline. The flow at the current commit differs from release 1.1's only in the ECO and finish stages: the ECO route now routes a repair by one detailed route of the whole database (`ECO_ROUTE=full`, the default since commit 119f17d). In run 015 it routed a hold repair of 341 buffers on a routed database of release 1.1's flow to 0 router markers, and `make signoff ECO_HOLD_MARGIN=9` then gave SIGNOFF PASS (28 passed; the lock check was not applicable in that clone, which did not stand beside the locked copy) and 11 of 11 own checks. One `make signoff NUM_CORES=14` in a clean clone of commit 119f17d beside the locked copy (run 016) gave `SIGNOFF PASS demod: 29 passed` and 11 of 11 own checks, with the same figures as release 1.1's flow on that machine; its routed database is bit for bit run 014's, and its ECO stage needed only swaps. Run records are in `runs/`, one for each run, and `runs/runs.csv` lists them.
 
 Open, and not a sign-off check:
 
