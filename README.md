@@ -99,4 +99,4 @@ The project needs the installed tools of the `chip` machine: OpenROAD and OpenRO
 | `make m7-tracks slvt-share port-skew chain-balance utilization` | our layout checks on `final.odb`, `final.gds` and the LEF |
 | `make spare-report` | the spare-cell clusters of `final.odb`, as the integration note lists them |
 
-`make ci` took 13 minutes from a clean clone of commit 119f17d with an empty HOME (10 passed, 0 failed), while two flow runs shared the machine. `make signoff` took 5 h 15 min in run 013 (on 14 threads, 3 h 8 min of it in detailed route, 37 GB at most); in run 014, on faster cores, synthesis to detailed route took 2 h 6 min (1 h 26 min of it in detailed route) and the ECO stage to the end of `make signoff` 50 minutes; in run 015 the ECO stage with a hold repair and its route of the whole block took 1 h 44 min, and `make signoff` from the routed database 2 h 27 min. `build/` should be a link to a folder outside the checkout (for example under `/var/cache`). Stages redo themselves only when the content of their inputs changes.
+`make ci` took under 9 minutes from a clean clone of commit abccbd7 with an empty HOME on an idle machine (10 passed, 0 failed), and 13 minutes on commit 119f17d beside two flow runs. `make signoff` took 5 h 15 min in run 013 (on 14 threads, 3 h 8 min of it in detailed route, 37 GB at most); in run 014, on faster cores, synthesis to detailed route took 2 h 6 min (1 h 26 min of it in detailed route) and the ECO stage to the end of `make signoff` 50 minutes; in run 015 the ECO stage with a hold repair and its route of the whole block took 1 h 44 min, and `make signoff` from the routed database 2 h 27 min. `build/` should be a link to a folder outside the checkout (for example under `/var/cache`). Stages redo themselves only when the content of their inputs changes.
