@@ -14,10 +14,11 @@ R12_FINAL_DB := $(R12_DIR)/final.odb
 R12_FINAL_GDS := $(R12_DIR)/final.gds
 TECH_LEF := $(firstword $(LEF_FILES))
 
-# ECO_ROUTE for the revision. kept routes the whole block with every base
-# wire that the change does not touch kept as it is, full lets the router
-# move any wire.
-R12_ROUTE ?= kept
+# ECO_ROUTE for the revision. full (the default) is one detailed route of the
+# whole block, which may move any wire; kept stops after the router's first
+# three passes, which move no wire that the change does not touch, and on this
+# revision left one marker after three tries (run record 018).
+R12_ROUTE ?= full
 
 .PHONY: r12-synth r12-eco r12-finish r12-gds r12-views signoff-r12
 r12-synth: $(R12_SYNTH)
@@ -28,7 +29,7 @@ r12-gds: $(R12_FINAL_GDS)
 $(R12_HASH_DIR)/synth.sha256: HASHED = flow/config.mk $(R12_JSON) $(R12_VERILOG_FILES)
 $(R12_HASH_DIR)/synth.sha256: SETTINGS = $(DONT_USE_CELLS)
 $(R12_HASH_DIR)/synth.sha256: $(ECO_SOURCES_DIR)/.applied
-$(R12_HASH_DIR)/eco.sha256: HASHED = eco/revision.tcl flow/libraries.tcl flow/routing.tcl flow/eco_route.sh \
+$(R12_HASH_DIR)/eco.sha256: HASHED = eco/revision.tcl eco/destroy_first.txt flow/libraries.tcl flow/routing.tcl flow/eco_route.sh \
   flow/eco_full_route.tcl flow/eco_pin_nets.tcl $(FINAL_DB)
 $(R12_HASH_DIR)/eco.sha256: SETTINGS = $(R12_ROUTE)
 $(R12_HASH_DIR)/eco.sha256: $(FINAL_DB)
@@ -67,7 +68,7 @@ $(R12_ECO_DB): $(R12_HASH_DIR)/eco.sha256
 	BUILD_DIR=$(R12_DIR) BASE_DB=$(FINAL_DB) $(OPENROAD) -exit -no_init -threads $(NUM_CORES) eco/revision.tcl \
 	  > $(R12_LOG_DIR)/9_revision.log 2>&1 || { tail -20 $(R12_LOG_DIR)/9_revision.log; exit 1; }
 	@grep "^revision: " $(R12_LOG_DIR)/9_revision.log
-	BUILD_DIR=$(R12_DIR) ECO_ROUTE=$(R12_ROUTE) OPENROAD=$(OPENROAD) PYTHON_EXE=$(PYTHON_EXE) \
+	BUILD_DIR=$(R12_DIR) ECO_ROUTE=$(R12_ROUTE) ECO_DESTROY_FIRST=eco/destroy_first.txt OPENROAD=$(OPENROAD) PYTHON_EXE=$(PYTHON_EXE) \
 	  bash flow/eco_route.sh $(R12_DIR) $(TECH_LEF)
 	@test -f $@ || { echo "the ECO route wrote no $@"; exit 1; }
 

@@ -18,7 +18,7 @@ set destroyed 0
 if {[info exists ::env(ECO_DESTROY_FILE)] && [file exists $::env(ECO_DESTROY_FILE)]} {
   set file [open $::env(ECO_DESTROY_FILE)]
   foreach name [split [read $file] "\n"] {
-    if {$name eq ""} continue
+    if {$name eq "" || [string index $name 0] eq "#"} continue
     set net [$block findNet $name]
     if {$net eq "NULL"} { error "ECO route: net $name to destroy is not in the database" }
     if {[$net getWire] ne "NULL"} {
@@ -28,7 +28,7 @@ if {[info exists ::env(ECO_DESTROY_FILE)] && [file exists $::env(ECO_DESTROY_FIL
   }
   close $file
 }
-puts "ECO route: wires of $destroyed more nets destroyed after DRT-1231"
+puts "ECO route: wires of $destroyed more nets destroyed (named by DRT-1231 or given first)"
 
 # DETAILED ROUTE
 # As in the detailed-route stage, with the same seed. With no net left

@@ -15,6 +15,13 @@ case ${ECO_ROUTE:-full} in
   *) echo "ECO_ROUTE is '${ECO_ROUTE}', expected full or kept"; exit 1 ;;
 esac
 : > "$build/9_eco_destroy.txt"
+# ECO_DESTROY_FIRST names a file of nets whose wires go from the first route
+# on ('#' starts a comment): nets on whose pins an earlier route of the same
+# base stopped with DRT-1231, so that the route need not stop there again.
+if [ -n "${ECO_DESTROY_FIRST:-}" ]; then
+  grep -v '^#' "$ECO_DESTROY_FIRST" | grep . >> "$build/9_eco_destroy.txt" || { echo "ECO route: no net in $ECO_DESTROY_FIRST"; exit 1; }
+  echo "ECO route: $(grep -c . "$build/9_eco_destroy.txt") nets from $ECO_DESTROY_FIRST lose their wires from the first route"
+fi
 : > "$build/9_eco_release.txt"
 for attempt in 1 2 3 4; do
   if ECO_ROUTE=${ECO_ROUTE:-full} ECO_DESTROY_FILE=$build/9_eco_destroy.txt ${OPENROAD:-openroad} -exit -no_init -threads "$NUM_CORES" \

@@ -35,7 +35,8 @@ check() {
 
 # SIGN-OFF COMMAND
 # Its verdict is SIGNOFF PASS, OPEN (every miss listed) or FAIL.
-signoff run "$CONFIG" -j "$CORES" -D build="$BUILD" --out "$OUT" > $CHECKS/signoff.log 2>&1
+# SIGNOFF_ARGS adds options, such as --record.
+signoff run "$CONFIG" -j "$CORES" -D build="$BUILD" --out "$OUT" ${SIGNOFF_ARGS:-} > $CHECKS/signoff.log 2>&1
 verdict=$(tail -n 1 $CHECKS/signoff.log)
 echo "signoff: $verdict"
 
