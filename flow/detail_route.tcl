@@ -1,5 +1,6 @@
 set fast_corner 1
 source [file join [file dirname [info script]] libraries.tcl]
+source [file join [file dirname [info script]] routing.tcl]
 read_db $::env(BUILD_DIR)/7_grt.odb
 set_routing_layers -signal M2-M7 -clock M4-M7
 
@@ -18,19 +19,12 @@ detailed_route -or_seed 42 \
 check_antennas
 
 # FILL
-# Only plain fillers, which carry nothing but the M1 rails: the decaps' own
+# fill_rows (flow/routing.tcl), as in the ECO route and the finish stage:
+# only plain fillers, which carry nothing but the M1 rails: the decaps' own
 # M1 shapes, placed beside finished pin-access wires, can break spacing, so
 # the decap cells go in at the end of global routing (flow/decap.tcl), before
 # the router runs. Each Vt has its own fillers, which must match the implant
 # of the cells beside them.
-set fillers {}
-foreach vt {L SL R} {
-  foreach cell {FILLER FILLERxp5} {
-    lappend fillers ${cell}_ASAP7_75t_$vt
-  }
-}
-filler_placement $fillers
-global_connect
-check_placement -verbose
+fill_rows
 
 write_db $::env(BUILD_DIR)/8_route.odb

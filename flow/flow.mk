@@ -105,7 +105,7 @@ $(HASH_DIR)/cts.sha256: $(DPLACE_DB)
 $(HASH_DIR)/global_route.sha256: HASHED = flow/global_route.tcl flow/decap.tcl flow/libraries.tcl flow/reports.tcl $(SDC_FUNC) $(CTS_DB)
 $(HASH_DIR)/global_route.sha256: SETTINGS = $(SLOW_LIB_FILES) $(FAST_LIB_FILES)
 $(HASH_DIR)/global_route.sha256: $(CTS_DB)
-$(HASH_DIR)/detail_route.sha256: HASHED = flow/detail_route.tcl flow/libraries.tcl $(GRT_DB)
+$(HASH_DIR)/detail_route.sha256: HASHED = flow/detail_route.tcl flow/libraries.tcl flow/routing.tcl $(GRT_DB)
 $(HASH_DIR)/detail_route.sha256: SETTINGS =
 $(HASH_DIR)/detail_route.sha256: $(GRT_DB)
 $(HASH_DIR)/eco.sha256: HASHED = flow/eco.tcl flow/eco_extract.tcl flow/eco_route.sh flow/eco_full_route.tcl flow/eco_pin_nets.tcl \
