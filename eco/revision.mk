@@ -81,3 +81,12 @@ $(R12_FINAL_GDS): $(R12_HASH_DIR)/gds.sha256
 
 r12-views: $(R12_FINAL_DB)
 	$(MAKE) views BUILD_DIR=$(R12_DIR) DB=$(R12_FINAL_DB)
+
+# WIRING AGAINST THE BASE
+# The nets whose routed wiring differs from the base's, layer by layer, split
+# into the nets that the change touched and the others that the route moved.
+.PHONY: wire-diff
+wire-diff:
+	python3 scripts/wire_diff.py $(BUILD_DIR)/final.def $(R12_DIR)/final.def $(R12_DIR)/9_eco_nets.txt \
+	  $(R12_DIR)/9_eco_destroy.txt > $(R12_DIR)/reports/wire_diff.txt
+	cat $(R12_DIR)/reports/wire_diff.txt
