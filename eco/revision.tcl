@@ -110,6 +110,7 @@ set spare_roles {
   nand3 {NAND3x1 {A B C} 0}
   oai21 {OAI21x1 {A1 A2 B} 0}
   inv   {INVx1 {A} 0 INVx2 {A} 1 INVx4 {A} 2}
+  buf   {BUFx4 {A} 0 BUFx2 {A} 30}
 }
 set spares [dict create]
 foreach inst [$block getInsts] {
@@ -214,6 +215,7 @@ proc rewire {iterm net} {
 # it holds the 16 snapshot bits of its counter and the AND of snapshot_strobe
 # and snapshot_seen, whose pin in that cone takes the new gated term.
 set counters {tag_errors revisit_errors aborts frames}
+set strobe_loads [dict create]
 set cones {}
 foreach k {0 1 2 3} {
   lappend cones [cone_pins [register u_config.u_registers.irq_status\[$k\]]]
@@ -265,8 +267,26 @@ foreach k {0 1 2 3} counter $counters {
     lappend any [spare nand2 ${counter}_any8_$index [list $a $b]]
   }
   set blocked [spare oai21 ${counter}_blocked [list {*}$any [$strobe_pin getNet]]]
+  dict lappend strobe_loads [[$strobe_pin getNet] getName] [[lindex [$blocked getITerms] 0] getInst]
   set gate [spare inv ${counter}_gate [list $blocked] [list [$strobe_pin getInst]]]
   rewire $strobe_pin $gate
+}
+
+# STROBE BUFFER
+# The strobe term now runs to an OAI21 beside each counter's snapshot bits,
+# spread over both southern rows of clusters. Its NOR2x1 alone drove them with
+# 0.39 ns of slew at SS in the first routed trial (limit 0.32 ns), so a spare
+# buffer near the middle of the gates drives them.
+set index 0
+dict for {name gates} $strobe_loads {
+  set net [$block findNet $name]
+  set buffered [spare buf strobe_$index [list $net] $gates]
+  incr index
+  foreach inst $gates {
+    $inst setDoNotTouch 0
+    rewire [$inst findITerm B] $buffered
+    $inst setDoNotTouch 1
+  }
 }
 
 # ID REVISION
