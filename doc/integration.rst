@@ -263,7 +263,7 @@ Spare cells are placed for later changes in the metal layers only. They stand in
    * - ``TIELOx1``, each holding up to 13 spare inputs low
      - 4
 
-Every input is tied low and every output is open. The gates and ties are ``dont_touch``, and so are the tie nets. The flops take ``core_clk`` from the tree, with D, SI and SE tied low, and are on no scan chain. Their instance names start with ``spare_c`` and the cluster number. The clusters are created after global placement and legalised with the rest, so a cluster spreads over a few rows. Release 1.2 uses 68 of the gates (Revision 1.2 below). The table below gives each cluster's extent in the final database of run 013, as ``make spare-report`` prints it (32 clusters, 864 cells, 1.0% of the block's cells).
+Every input is tied low and every output is open. The gates and ties are ``dont_touch``, and so are the tie nets. The flops take ``core_clk`` from the tree, with D, SI and SE tied low, and are on no scan chain. Their instance names start with ``spare_c`` and the cluster number. The clusters are created after global placement and legalised with the rest, so a cluster spreads over a few rows. Release 1.2 uses 68 of the gates and one buffer (Revision 1.2 below). The table below gives each cluster's extent in the final database of run 013, as ``make spare-report`` prints it (32 clusters, 864 cells, 1.0% of the block's cells).
 
 .. list-table::
    :header-rows: 1
@@ -406,23 +406,27 @@ A metal-only change connects a spare by cutting its input from the tie net and r
 Revision 1.2
 ~~~~~~~~~~~~
 
-Release 1.2 is the first change carried by the spares. ``eco/revision.tcl`` takes 68 gates from 11 clusters in the two southern rows of clusters, nearest the configuration unit, and no flop. On the base of run 016 (release 1.1's flow on this machine) it used these cells (run record 018):
+Release 1.2 is the first change carried by the spares. ``eco/revision.tcl`` takes 68 gates and one buffer from 11 clusters in the two southern rows of clusters, nearest the configuration unit, and no flop. In the clean build of run 019 it used these cells, the same ones as on the base of run 016:
 
 .. list-table::
    :header-rows: 1
 
    * - Cluster
-     - Gates used
+     - Cells used
    * - ``spare_c0``, ``spare_c1``, ``spare_c4``
      - 6, 7 and 5 (NAND2, OAI21 and OAI22 as two-input NANDs, NOR2)
-   * - ``spare_c2``, ``spare_c3``
-     - 10 and 12 (all their NAND2, OAI21, OAI22, NOR2 and NOR3, two AOI21, the NAND3 and three inverters)
+   * - ``spare_c2``
+     - 10 (all its NAND2, OAI21, OAI22, NOR2 and NOR3, and two AOI21)
+   * - ``spare_c3``
+     - 13 (all its NAND2, OAI21, OAI22, NOR2 and NOR3, the NAND3, three inverters and a BUFx4)
    * - ``spare_c9`` to ``spare_c12``
      - 6, 7, 8 and 4
    * - ``spare_c5``, ``spare_c8``
      - 1 and 2
 
-The four nonzero detects are trees of two-input gates, so they use up the NAND-type gates first: an OAI21 or OAI22 with its other inputs left on the tie net serves as a NAND2, and a NOR3 or an AOI21 with joined inputs as a NOR2. The stage lists every spare it used and every one left in ``reports/revision_spares.txt``. Left for a later change are 604 gates (44 NAND2, 31 NAND3, 51 NOR2, 30 NOR3, 62 AOI21, 46 OAI21, 32 AOI22, 25 OAI22, 32 AO22, 155 inverters and 96 buffers) and all 64 flops. The other 21 clusters are untouched.
+The four nonzero detects are trees of two-input gates, so they use up the NAND-type gates first. An OAI21 or OAI22 with its other inputs left on the tie net serves as a NAND2, and a NOR3 or an AOI21 with joined inputs as a NOR2. Each detect ends in an OAI21 beside its counter's snapshot bits, and these four gates take the strobe term, which the base drove to the four cause gates from one NOR2x1. That NOR2x1 cannot drive the four spread gates within the slew limit (0.394 ns at SS in the first routed trial, run record 019), so the BUFx4 in ``spare_c3`` drives them. The stage lists every spare it used and every one left in ``reports/revision_spares.txt``. Left for a later change are 603 gates (44 NAND2, 31 NAND3, 51 NOR2, 30 NOR3, 62 AOI21, 46 OAI21, 32 AOI22, 25 OAI22, 32 AO22, 155 inverters, 64 BUFx2 and 31 BUFx4) and all 64 flops. The other 21 clusters are untouched.
+
+The revision is routed by one detailed route of the whole block (``ECO_ROUTE=full``). Every cell keeps its place, but the router also rewires about a thousand untouched nets while it clears the markers that any second route finds on this block's finished wiring, so M1 to M7 and V1 to V6 change (run record 019). A later change made the same way will change the same layers.
 
 Timing model
 ------------
