@@ -14,11 +14,14 @@ R12_FINAL_DB := $(R12_DIR)/final.odb
 R12_FINAL_GDS := $(R12_DIR)/final.gds
 TECH_LEF := $(firstword $(LEF_FILES))
 
-# ECO_ROUTE for the revision. full (the default) is one detailed route of the
-# whole block, which may move any wire; kept stops after the router's first
-# three passes, which move no wire that the change does not touch, and on this
-# revision left one marker after three tries (run record 018).
-R12_ROUTE ?= full
+# ECO_ROUTE for the revision. all (the default) routes the block again from
+# its guides with every signal wire destroyed. On the base of run 019 the
+# whole-block route that keeps finished wires (full) stopped with DRT-1231 on
+# new pins in each of three tries (1, 1 and 3 pins), and the route that rips
+# up no finished wire
+# (kept) left a marker on run 016's base (run record 018). Both change the
+# same 13 layers as all, since full rewires untouched nets up to M7.
+R12_ROUTE ?= all
 
 .PHONY: r12-synth r12-eco r12-finish r12-gds r12-views signoff-r12
 r12-synth: $(R12_SYNTH)

@@ -30,6 +30,26 @@ if {[info exists ::env(ECO_DESTROY_FILE)] && [file exists $::env(ECO_DESTROY_FIL
 }
 puts "ECO route: wires of $destroyed more nets destroyed (named by DRT-1231 or given first)"
 
+# ECO_ROUTE=all destroys every signal wire and routes the block again from
+# its global-route guides, as the detailed-route stage does, so no finished
+# wire is left for DRT-1231 to stop on. Every net must still have guides.
+if {$::env(ECO_ROUTE) eq "all"} {
+  set cleared 0
+  foreach net [$block getNets] {
+    if {[$net getSigType] in {POWER GROUND} || [$net isSpecial]} continue
+    if {[$net getWire] ne "NULL"} {
+      odb::dbWire_destroy [$net getWire]
+      incr cleared
+    }
+  }
+  set unguided 0
+  foreach name [wireless_nets $block] {
+    if {[llength [[$block findNet $name] getGuides]] == 0} { incr unguided }
+  }
+  if {$unguided > 0} { error "ECO route: $unguided nets to route have no guides" }
+  puts "ECO route: wires of all $cleared routed nets destroyed"
+}
+
 # DETAILED ROUTE
 # As in the detailed-route stage, with the same seed. With no net left
 # without wires (ECO_ROUTE_NOOP=1), the router is not run and the routed

@@ -10,10 +10,15 @@ logs=$build/logs
 # stopped so in its third pass, on the SI pins of two unchanged flops, and the
 # second ended with 0 markers. ECO_ROUTE=kept repeats the same way for the
 # kept nets beside a marker on a routed net.
-case ${ECO_ROUTE:-full} in
-  full|kept) ;;
-  *) echo "ECO_ROUTE is '${ECO_ROUTE}', expected full or kept"; exit 1 ;;
+# ECO_ROUTE=all destroys every signal wire and routes from the guides, as the
+# detailed-route stage does. ECO_ROUTE=full turns to it after a second stop on
+# DRT-1231: in run 019 each try stopped on new pins (1, 1, then 3).
+mode=${ECO_ROUTE:-full}
+case $mode in
+  full|kept|all) ;;
+  *) echo "ECO_ROUTE is '${ECO_ROUTE}', expected full, kept or all"; exit 1 ;;
 esac
+stops=0
 : > "$build/9_eco_destroy.txt"
 # ECO_DESTROY_FIRST names a file of nets whose wires go from the first route
 # on ('#' starts a comment): nets on whose pins an earlier route of the same
@@ -24,7 +29,7 @@ if [ -n "${ECO_DESTROY_FIRST:-}" ]; then
 fi
 : > "$build/9_eco_release.txt"
 for attempt in 1 2 3 4; do
-  if ECO_ROUTE=${ECO_ROUTE:-full} ECO_DESTROY_FILE=$build/9_eco_destroy.txt ${OPENROAD:-openroad} -exit -no_init -threads "$NUM_CORES" \
+  if ECO_ROUTE=$mode ECO_DESTROY_FILE=$build/9_eco_destroy.txt ${OPENROAD:-openroad} -exit -no_init -threads "$NUM_CORES" \
       flow/eco_full_route.tcl > "$logs/9_eco_full_route_$attempt.log" 2>&1; then
     grep "ECO route: " "$logs/9_eco_full_route_$attempt.log"
     exit 0
@@ -47,5 +52,10 @@ for attempt in 1 2 3 4; do
     > "$logs/9_eco_pin_nets_$attempt.log" 2>&1 || { tail -5 "$logs/9_eco_pin_nets_$attempt.log"; exit 1; }
   sed -n 's/^pin net: //p' "$logs/9_eco_pin_nets_$attempt.log" >> "$build/9_eco_destroy.txt"
   echo "ECO route: DRT-1231 on $(echo "$pins" | wc -l) pins; their nets lose their wires too"
+  stops=$((stops + 1))
+  if [ "$mode" = full ] && [ "$stops" -ge 2 ]; then
+    mode=all
+    echo "ECO route: second stop on DRT-1231; every signal wire is destroyed and the block routed from its guides"
+  fi
 done
 exit 1
