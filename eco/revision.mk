@@ -18,9 +18,9 @@ TECH_LEF := $(firstword $(LEF_FILES))
 # its guides with every signal wire destroyed. On the base of run 019 the
 # whole-block route that keeps finished wires (full) stopped with DRT-1231 on
 # new pins in each of three tries (1, 1 and 3 pins), and the route that rips
-# up no finished wire
-# (kept) left a marker on run 016's base (run record 018). Both change the
-# same 13 layers as all, since full rewires untouched nets up to M7.
+# up no finished wire (kept) left a marker on run 016's base (run record 018).
+# full changed the same 13 layers as all, since it rewires untouched nets up
+# to M7.
 R12_ROUTE ?= all
 
 .PHONY: r12-synth r12-eco r12-finish r12-gds r12-views signoff-r12
