@@ -10,7 +10,7 @@ The picture is the routed layout of run 013 (signal and clock wires, without fil
 
 | Release | Commit | Flow / RTL | Base | `make signoff` | `signoff run --release` |
 |---|---|---|---|---|---|
-| 1.2 | not released | `eco/` on 1.1 | 1.1, metal layers only | not yet signed off (run 018) | not run |
+| 1.2 | not released | `eco/` on 1.1 | 1.1, metal layers only | not yet signed off (run 019) | not run |
 | 1.1 | f28a914 | 32d3416 / 0c7492c | 1.0 with decaps, spare cells and ECO route | run 013: SIGNOFF PASS, 29 passed, own checks 11 of 11 | SIGNOFF PASS, 29 passed, record 16 of 16 |
 | 1.0 | 627213a | 02bbdae / 0c7492c | none | run 011: SIGNOFF PASS, 29 passed, own checks 11 of 11 | SIGNOFF PASS, 29 passed, record 16 of 16 |
 
@@ -57,8 +57,8 @@ None of these is a sign-off check.
 - The bench takes 176 s of simulation against the suggested 40 s (run 013).
 - Dynamic drop is not judged (integration note, Decoupling).
 - The SRAMs have typical views only, so their timing, power and IR drop are estimates (integration note, SRAM views).
-- A real ECO repair reroutes the whole block, about an hour on 14 threads (run 015); the route that keeps untouched wires takes about 45 minutes a try (run 018). The held route, which left corner-spacing markers (runs 014 and 018), is removed.
-- Release 1.2, the metal-only revision in which a core reset sets no interrupt cause, is not signed off: its revised RTL passes bench, coverage and mutants, but its layout is not yet routed to zero markers (run 018).
+- A real ECO repair reroutes the whole block, about an hour on 14 threads (run 015), and can stop with DRT-1231 on untouched pins several times (run 019). The route that keeps untouched wires left a marker on the revision (run 018). So every ECO route changes M1 to M7 and V1 to V6.
+- Release 1.2, the metal-only revision in which a core reset sets no interrupt cause, is not signed off. Its revised RTL passes bench, coverage and mutants, and its layout was routed to 0 markers on run 016's base, where the equivalence, frozen and timing checks passed but for a slew miss that the ECO script now buffers (run record 019). The clean build of run 019 has not yet given a verdict.
 - Figures differ between machines of one kind (Notes across runs).
 
 ## Tools
@@ -75,11 +75,11 @@ The project needs the tools of the `chip` machine: OpenROAD and OpenROAD-flow-sc
 | `make cases`, `make model-test` | `tests/cases/` from the model, the model's pytest suite |
 | `make bench` | `signoff --only lock,design,bench` |
 | `make synth floorplan scan_swap pdn place scan_stitch detail_place cts global_route detail_route eco finish gds` | the flow stages, each saving its database in `build/demod/` |
-| `ECO=0`, `ECO_HOLD_MARGIN=9`, `ECO_ROUTE=kept` | ECO with swaps only, with a hold repair to 9 ps at FF, or with a route that keeps every untouched wire |
+| `ECO=0`, `ECO_HOLD_MARGIN=9`, `ECO_ROUTE=kept` or `all` | ECO with swaps only, with a hold repair to 9 ps at FF, with a route that keeps every untouched wire, or with every signal wire routed again from the guides (the default `full` turns to `all` after a second stop on DRT-1231) |
 | `make views`, `make check_views` | the hand-off views from `final.odb` (integration note), the LEF and Liberty held to the layout and flat timing |
 | `make signoff` | release 1.2: the base (release 1.1's layout), the revision on it (`eco/`), both sets of views, `signoff run signoff/demod_r12.toml` in both modes, then our own checks, with the revision's views and layers compared to the base's |
 | `make signoff-base` | the base alone: its views, `signoff run signoff/demod.toml`, then our own checks |
-| `make eco-sources`, `make r12-synth r12-eco r12-finish r12-gds r12-views` | the patched copy of the RTL and testbench in `build/eco/src` (`ECO_RTL=frozen` applies the testbench patch alone), then the revision's stages in `build/r12/` (`R12_ROUTE=kept` or `full`) |
+| `make eco-sources`, `make r12-synth r12-eco r12-finish r12-gds r12-views` | the patched copy of the RTL and testbench in `build/eco/src` (`ECO_RTL=frozen` applies the testbench patch alone), then the revision's stages in `build/r12/` (`R12_ROUTE=all` by default, or `full` or `kept`); `make wire-diff` counts the nets whose wiring differs from the base's, layer by layer |
 | `make check_floorplan`, `make check_scan` | the placed design against the floorplan and scan targets |
 | `make scan-shift four-state context-loop m7-tracks slvt-share port-skew chain-balance utilization` | our own checks on the final netlist and layout |
 | `make spare-report`, `make pictures` | the spare-cell clusters, the two pictures |
