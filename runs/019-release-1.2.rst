@@ -57,3 +57,30 @@ Why the layers changed
      - 979
 
 The touched nets need new wires on M1 to M6, since every new pin is reached through V1 and an M1 landing, and the longest of them climb to M6. Those layers would have changed with any route of the change. The 979 other nets are those that the router ripped up in its later passes, where it repairs the 1,780 markers left after its third pass. Most of those markers lie between untouched wires that any second route reads on this block's finished wiring (run record 006), so the full route rewires about 1% of the block's nets away from the change. M7 and V6 changed only through 17 such nets. A route that kept every untouched wire would have left M7 and V6 as they were and changed 11 layers, but neither the held route (run 014 and run record 018) nor the kept route (run record 018) reached zero markers on this block.
+
+Clean build
+-----------
+
+``make signoff NUM_CORES=14 SIGNOFF_ARGS=--record`` in a fresh clone beside the locked copy, with an empty build folder, started at 16:30 at commit 8014853. At 18:47, while the base was in detailed route, the clone was moved to commit 8653b34 (the strobe buffer above). The running make then read the new ECO script when it reached the revision. The files that the base's stages read are the same in both commits.
+
+The base is release 1.1's flow from the frozen RTL. Its databases equal run 016's up to detailed placement, but the clock tree stage gave a different database from the same inputs (the stage's input hash was the same as run 016's), so global and detailed route differ too. The trial's route shared the processor with the tree stage, which is the only difference we know of. The base's detailed route ran from 17:09 to 19:03 and was held stopped from 17:10 to 17:43 while the trial's route finished, because two whole-block routes do not fit in memory together. Its markers after each pass were 21,625, 2,257, 1,434, and 0 at the end, in 1 h 18 min 44 s of route time.
+
+The revision's whole-block route (``ECO_ROUTE=full``) then stopped with DRT-1231 three times, each time on pins that it had not named before:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Try
+     - Where it stopped
+     - Pins
+   * - 1
+     - before its first pass ended
+     - ``u_traceback.g_le_slot[29].request_data[11]`` D
+   * - 2
+     - in its first pass, after 15 minutes
+     - ``u_traceback.g_le_slot[21].request_data[9]`` D
+   * - 3
+     - in its third pass (2,435 and 1,834 markers after the first two)
+     - SE of ``u_traceback.g_result[17].length[2]`` and ``u_traceback.g_stage_slot[20].stage_data[4]``, SI of ``u_traceback.g_le_slot[6].survivor_data[0]``
+
+The fourth and last try was stopped at 20:17, at the start of its first pass. The ECO route now has a mode ``all``, which destroys every signal wire and routes the block from its global-route guides, as the detailed-route stage does (commit f632736). No route from the guides has stopped with DRT-1231 on this block. ``full`` turns to it after a second stop, and it is the revision's default. It changes the same 13 layers as ``full``, but every net is rewired. At 20:24 the clone was moved to f632736 and ``make signoff NUM_CORES=14 SIGNOFF_ARGS=--record`` started again. The base's ECO stage ran again because its script changed, and it gave the same database, so the base's finish and GDS were not redone. The revision's ECO gave the same 69 spares as the screen on run 016's base, and the route destroyed the wires of all 84,866 routed nets and routed 85,044 nets.
