@@ -84,3 +84,36 @@ The revision's whole-block route (``ECO_ROUTE=full``) then stopped with DRT-1231
      - SE of ``u_traceback.g_result[17].length[2]`` and ``u_traceback.g_stage_slot[20].stage_data[4]``, SI of ``u_traceback.g_le_slot[6].survivor_data[0]``
 
 The fourth and last try was stopped at 20:17, at the start of its first pass. The ECO route now has a mode ``all``, which destroys every signal wire and routes the block from its global-route guides, as the detailed-route stage does (commit f632736). No route from the guides has stopped with DRT-1231 on this block. ``full`` turns to it after a second stop, and it is the revision's default. It changes the same 13 layers as ``full``, but every net is rewired. At 20:24 the clone was moved to f632736 and ``make signoff NUM_CORES=14 SIGNOFF_ARGS=--record`` started again. The base's ECO stage ran again because its script changed, and it gave the same database, so the base's finish and GDS were not redone. The revision's ECO gave the same 69 spares as the screen on run 016's base, and the route destroyed the wires of all 84,866 routed nets and routed 85,044 nets.
+
+The route from the guides ended with 0 markers after eight passes (21,621, 2,215, 1,253, 7, 2, 2, 10, 0), from 20:28 to 21:55, 1 h 25 min on 14 threads and 37.4 GB at most. The router gave most nets the wires that they had in the base, since it routed from the same guides. ``scripts/wire_diff.py`` on the two DEF files:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Layer
+     - Nets the change touched
+     - Other nets
+   * - M1 and V1
+     - 176
+     - 16,435
+   * - M2
+     - 177
+     - 26,473
+   * - M3
+     - 175
+     - 26,871
+   * - M4
+     - 134
+     - 11,088
+   * - M5
+     - 40
+     - 2,466
+   * - M6
+     - 14
+     - 650
+   * - M7 and V6
+     - 1
+     - 114
+   * - All layers
+     - 177
+     - 27,521
