@@ -302,7 +302,7 @@ def scan_shift(arguments):
 
 # FOUR-STATE RUN
 def four_state(arguments):
-    benches = [ROOT / "tb" / "demod_tb_pkg.sv", ROOT / "tb" / "ahb_master.sv", BENCH_DIR / "four_state_tb.sv"]
+    benches = [arguments.tb_dir / "demod_tb_pkg.sv", arguments.tb_dir / "ahb_master.sv", BENCH_DIR / "four_state_tb.sv"]
     build(arguments.work, "four_state_tb", benches, arguments.netlist, arguments.timeout)
     text, failures = simulate(arguments.work, arguments.plusarg, arguments.timeout)
     judged = re.findall(r"^JUDGED (.*)$", text, re.M)
@@ -345,7 +345,7 @@ def write_macro_ports(path, instances):
 def context_loop(arguments):
     instances = read_netlist(arguments.netlist)
     write_macro_ports(arguments.work / "context_loop_macros.svh", instances)
-    benches = [ROOT / "tb" / "demod_tb_pkg.sv", ROOT / "tb" / "ahb_master.sv", BENCH_DIR / "context_loop_tb.sv"]
+    benches = [arguments.tb_dir / "demod_tb_pkg.sv", arguments.tb_dir / "ahb_master.sv", BENCH_DIR / "context_loop_tb.sv"]
     build(arguments.work, "context_loop_tb", benches, arguments.netlist, arguments.timeout)
     plusargs = [f"+loop_bound={arguments.bound}"] + arguments.plusarg
     text, failures = simulate(arguments.work, plusargs, arguments.timeout)
@@ -377,6 +377,7 @@ def main():
     parser.add_argument("--netlist", type=Path, required=True)
     parser.add_argument("--db", type=Path, help="database that the scan chains are read from")
     parser.add_argument("--work", type=Path, required=True, help="folder for generated files and logs")
+    parser.add_argument("--tb-dir", type=Path, default=ROOT / "tb", help="testbench package and AHB master (a revision's patched copy)")
     parser.add_argument("--bound", type=int, default=LOOP_BOUND, help="longest context loop in cycles")
     parser.add_argument("--plusarg", action="append", default=[], help="passed to the simulation, repeatable")
     parser.add_argument("--timeout", type=int, default=900, help="seconds for each tool run")

@@ -14,8 +14,11 @@ OPENROAD ?= openroad
 NUM_CORES ?= 4
 
 GATE_CHECK = set -o pipefail; mkdir -p $(CHECK_DIR); OPENROAD=$(OPENROAD) NUM_CORES=$(NUM_CORES) \
-  $(PYTHON) scripts/gate_checks.py $(1) --netlist $(NETLIST) --work $(CHECK_DIR)/$(1) \
+  $(PYTHON) scripts/gate_checks.py $(1) --netlist $(NETLIST) --work $(CHECK_DIR)/$(1) --tb-dir $(CHECK_TB_DIR) \
   $(foreach plusarg,$(SIM_PLUSARGS),--plusarg=$(plusarg)) $(2) | tee $(CHECK_DIR)/$(1).log
+
+# A revision's checks take the testbench package of its patched copy.
+CHECK_TB_DIR ?= tb
 
 .PHONY: scan-shift four-state context-loop placed-netlist
 
