@@ -117,3 +117,93 @@ The route from the guides ended with 0 markers after eight passes (21,621, 2,215
    * - All layers
      - 177
      - 27,521
+
+Sign-off
+--------
+
+After the route the make went on to finish, GDS, the revised RTL's synthesis and the views, and ``scripts/signoff.sh`` started at 22:12. The sign-off command gave ``SIGNOFF PASS demod_r12: 29 passed; not applicable: antenna, rebuilt, levels, faults, record``, with ``frozen`` judged (6 of 6 items) and the record written to ``runs/signoff.csv`` (14 figures). Gate-level simulation (20 of 20 items) ran the ten bench runs, ``core_reset_causes`` among them, on the synthesized and the final netlist. Of our own checks, ``four_state`` and ``utilization`` failed, so the make ended with status 2 at 22:48 after 2 h 24 min (its second start):
+
+::
+
+    four_state: FAIL ID read 444d0002, expected 444d0001 (51 s)
+    MISS check could not run: build/r12/2_scan.odb does not exist
+
+Both are faults of the checks, not of the block. The four-state run took the testbench package of release 1.1, which expects the old ``ID``, and the utilization check looked for the floorplan database in the revision's folder, which holds none because the revision keeps its base's floorplan. Commit b69f110 gives a revision's own checks the patched testbench package and the base's floorplan. Run by hand on this run's revision, ``four_state`` then passed (no judged output unknown after reset, 44 s) and so did ``utilization``. The other eleven own checks passed, ``views_equal`` (``views equal the base: outline 229.608 x 153.09 um, 231 LEF pins, 229 pins in order``) and ``layer_diff`` (13 changed layers, M1 to M7 and V1 to V6, and every standard cell in its place) among them.
+
+Figures against release 1.1 (run 013, on a machine with Xeon cores) and run 016 (release 1.1's flow at 119f17d on this kind of machine):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Release 1.1 (run 013)
+     - Run 016
+     - Release 1.2 (run 019)
+   * - Setup at SS / TT / FF
+     - +18.9 / +134.2 / +193.4 ps
+     - +22.9 / +141.8 / +199.5 ps
+     - +16.9 / +133.9 / +192.9 ps
+   * - Hold at SS / TT / FF
+     - +21.5 / +12.4 / +6.5 ps
+     - +22.3 / +13.3 / +6.7 ps
+     - +21.5 / +12.3 / +6.6 ps
+   * - Setup in shift mode at SS
+     - +4.55 ns
+     - +4.55 ns
+     - +4.55 ns
+   * - core_clk skew at SS
+     - 76.5 ps
+     - 78.3 ps
+     - 76.7 ps
+   * - Static drop on VDD
+     - 1.14%
+     - 1.14%
+     - 1.14%
+   * - Power at the workload
+     - 112.5 mW
+     - 112.5 mW
+     - 112.5 mW
+   * - Cells
+     - 85,507
+     - 85,513
+     - 85,507
+   * - SLVT share
+     - 5.27%
+     - 5.27%
+     - 5.27%
+   * - Wire / vias
+     - 451,084 um
+     - 451,031 um / 826,571
+     - 455,404 um / 828,080
+   * - Spare cells used
+     - none
+     - none
+     - 69 of 864 (68 gates and a BUFx4, no flop)
+   * - Cells added, removed, resized, moved
+     - 
+     - 
+     - 0, 0, 0, 0
+   * - Changed layers against the base
+     - 
+     - 
+     - 13 (M1 to M7, V1 to V6)
+   * - Nets rerouted (sign-off figure)
+     - 
+     - 
+     - 27,687
+   * - Router time and markers
+     - 3 h 8 min, 0
+     - 1 h 30 min, 0
+     - base 1 h 19 min, revision 1 h 25 min, 0
+
+Setup at SS is 2.0 ps below release 1.1's. Every route of the revision rewires nets near the worst path, and the setup figures of this block move by a few picoseconds between routes (Notes across runs). The revision's own paths have wide margins (1.88 ns on the ``irq_status`` paths in the fabric clock, from the placement estimate). The SRAM views are typical only, so the timing through them, power and drop are estimates.
+
+The make at b69f110 was then run again in the same clone. It rebuilt nothing, ran the sign-off command and all own checks again, and ``signoff run signoff/demod_r12.toml --release`` ran beside it.
+
+Not done or not checked
+-----------------------
+
+- The clean build is not one uninterrupted make of one commit. Its base was built at 8014853 (the ECO script moved to 8653b34 during the base's route), the revision at f632736 after the full route's fourth try was stopped, and the own checks were repeated at b69f110. No base stage's inputs changed between these commits except the ECO stage's scripts, and the base's ECO stage gave the same database again.
+- The base of this run was not signed off on its own (``make signoff-base``). Its tree differs from run 016's, which we have not explained.
+- ``ECO_ROUTE=full`` did not finish on this base, and ``kept`` left a marker on run 016's base, so no route that keeps M7 or any finished wire has signed off. ``all`` rewires 27,521 untouched nets.
+- DRT-1231's cause inside the router is not found.

@@ -18,35 +18,36 @@ The picture is the routed layout of run 013 (signal and clock wires, without fil
 
 ## Targets
 
-Figures are those of run 013 (flow 32d3416, RTL 0c7492c) unless a row names another run.
+Figures are those of run 019 (release 1.2: release 1.1's flow and RTL for the base, the revision of `eco/` on it) unless a row names another run.
 
 | Target | Limit | Measured |
 |---|---|---|
 | Throughput | 768 MS/s | 768 MS/s |
-| Bench | all pass | 13 of 13 items |
+| Bench | all pass | 14 of 14 items, ten runs |
 | Mutants | 85% of 30, 70% of 20 | 30 of 30, 20 of 20 in control logic |
 | Coverage | 90% of lines and branches | 99.3% of lines, 98.2% of branches |
-| Size | about 50,000 cells | 77,007 after synthesis at H = 2, 85,507 placed |
-| Core clock at SS, 5% OCV, 30 ps | 1.0 GHz | setup +18.9 ps (func), +4.55 ns (shift) |
+| Size | about 50,000 cells | 77,007 after synthesis at H = 2 (77,186 for the revised RTL), 85,507 placed |
+| Core clock at SS, 5% OCV, 30 ps | 1.0 GHz | setup +16.9 ps (func), +4.55 ns (shift) |
 | Fabric clock, 75 ps | 400 MHz | met |
-| Hold, every mode and corner | met | +6.5 ps at FF |
-| Clocks | tree built, slew, port-register spread | pass, core_clk skew 76.5 ps at SS |
+| Hold, every mode and corner | met | +6.6 ps at FF |
+| Clocks | tree built, slew, port-register spread | pass, core_clk skew 76.7 ps at SS |
 | Utilization at start | 46% | 46% with scan flops (run 005), 49.7% after routing |
 | Outline | 3:2, long side east-west, fixed at RTL freeze | die 229.608 x 153.090 um, core 225.288 x 148.770 um |
 | Electrical | Liberty's slew, capacitance and fanout | met |
 | Routing | no violation, open or short | 0 markers, 0 opens |
 | DRC | the flow's deck, no rule beyond a stock block's | 0 judged markers |
 | LVS | every pin on its net | pass |
-| Static IR drop (requirement) | 2% per rail | 1.14% on VDD, 1.09% on VSS (estimate) |
-| Decoupling | not a sign-off check | 18,551 decaps, 150 pF (estimate) |
-| Spare cells | not a sign-off check | 864 in 32 clusters |
+| Static IR drop (requirement) | 2% per rail | 1.14% on VDD, 1.09% on VSS (run 013) (estimate) |
+| Decoupling | not a sign-off check | 18,551 decaps, 150 pF (run 013, estimate) |
+| Spare cells | not a sign-off check | 864 in 32 clusters, 69 used by release 1.2 |
 | Power | as reported | 112.5 mW at the workload (estimate) |
 | SLVT share | at most 25% | 5.27% |
 | Scan | ten chains within 5% | 10 chains of 1,616 to 1,617 flops, shift passes |
 | Context loop (requirement 7) | within 48 cycles | at most 23 cycles |
 | M7 reserved tracks (requirement 9) | no shape | 0 shapes on 1,196 tracks |
-| Port-register skew | within the limit of the mean | sample 21.1, frame 16.9, AHB 8.7 ps at SS |
+| Port-register skew | within the limit of the mean | sample 20.3, frame 17.5, AHB 8.3 ps at SS |
 | Equivalence, RTL match, structure, crossings, gate-level simulation | sign-off bars | pass |
+| Metal-only revision (release 1.2) | base layers, ports, pins, pin order, outline and clock tree frozen | pass; 0 cells added, moved, removed or resized, 27,687 nets rerouted, 13 layers changed (M1 to M7, V1 to V6) |
 
 ## Open items
 
@@ -54,7 +55,7 @@ None of these is a sign-off check.
 
 - `FREQ_HYPOTHESES` is 2, so acquisition falls short of both standards (run 001; specification, Block sums and hypotheses).
 - The synthesized size is well above the planned 50,000 cells (run 013).
-- The bench takes 176 s of simulation against the suggested 40 s (run 013).
+- The bench takes 143 s of simulation against the suggested 40 s (run 019).
 - Dynamic drop is not judged (integration note, Decoupling).
 - The SRAMs have typical views only, so their timing, power and IR drop are estimates (integration note, SRAM views).
 - A real ECO repair reroutes the whole block, about an hour on 14 threads (run 015), and can stop with DRT-1231 on untouched pins several times (run 019). The route that keeps untouched wires left a marker on the revision (run 018). So every ECO route changes M1 to M7 and V1 to V6.
