@@ -423,7 +423,7 @@ The command ended in SIGNOFF PARTIAL after about 13 minutes, with every check th
    * - Mutants in control logic
      - 20 of 20 caught
 
-``core_reset_causes`` took 11.2 s of processor time and printed ``causes after the core reset: IRQ_STATUS 0000000f after 244653 samples`` before its pass. Gate-level simulation, equivalence and the layout and timing checks of release 1.2 were not part of this command.
+``core_reset_causes`` took 11.2 s of processor time and printed ``causes after the core reset: IRQ_STATUS 0000000f after 244653 samples`` before its pass. Gate-level simulation, equivalence and the layout and timing checks of release 1.2 were not part of this command. They ran in the sign-off of run 019 (run record 019). There the gate-level simulation passed 20 of 20 items, with the ten runs, ``core_reset_causes`` among them, on the synthesized netlist of the revised RTL and on the revised layout's final netlist. Our own four-state check reads ``ID`` too, and takes the revision's patched testbench package for it.
 
 Two of the drawn mutants lie in ``demod_registers.sv``. Mutant 10 is in the ``SCALING`` write and mutant 99 in the reset of ``irq``, and ``fabric_reset`` catches both. No mutant was drawn in the new condition of the cause bits, so the mutant draw did not reach it, and the failure on the frozen RTL above stands for it. The frozen RTL lacks the nonzero term of all four causes at once. The run requires all four counts to be nonzero before the resets and compares all four bits of ``IRQ_STATUS`` after them. We also took out each nonzero term alone, in four copies of the revised ``demod_registers.sv`` in a scratch checkout, and ran ``core_reset_causes`` on each through ``signoff run ... --only design,bench`` with a copy of ``designs/demod_r12.json`` that lists that run only (the copies are not committed). Each copy failed with only its own cause set after the core reset (``IRQ_STATUS`` read 00000001, 00000002, 00000004 and 00000008) and ``irq rose 54 fabric cycles after the first core reset began``, after 252 us of simulated time. The unchanged revised RTL passed the same way. Mutant 19, in the load of the status crossing, is listed as caught by ``core_reset_causes``.
 
