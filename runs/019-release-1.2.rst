@@ -198,7 +198,7 @@ Figures against release 1.1 (run 013, on a machine with Xeon cores) and run 016 
 
 Setup at SS is 2.0 ps below release 1.1's. Every route of the revision rewires nets near the worst path, and the setup figures of this block move by a few picoseconds between routes (Notes across runs). The revision's own paths have wide margins (1.88 ns on the ``irq_status`` paths in the fabric clock, from the placement estimate). The SRAM views are typical only, so the timing through them, power and drop are estimates.
 
-The make at b69f110 was then run again in the same clone. It rebuilt nothing, ran the sign-off command and all own checks again, and ``signoff run signoff/demod_r12.toml --release`` ran beside it.
+The make at b69f110 (``make signoff NUM_CORES=8``) was then run again in the same clone, 22:48 to 23:33. It rebuilt nothing and ran the sign-off command and all own checks again: ``SIGNOFF PASS demod_r12: 30 passed; not applicable: antenna, rebuilt, levels, faults`` (record 16 of 16 against the committed figures), 13 of 13 own checks passed, exit status 0. ``signoff run signoff/demod_r12.toml --release -j 6`` ran beside it on the same build at b69f110, 22:48 to 23:31: ``SIGNOFF PASS demod_r12: 30 passed``, with the release bars met. Both runs gave the same figures as the first (setup +16.9 ps at SS, hold +6.6 ps at FF, 455,404 um of wire, 27,687 nets rerouted), mutants 30 of 30 and 20 of 20, 99.34% of lines and 98.15% of branches.
 
 Not done or not checked
 -----------------------

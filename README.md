@@ -10,7 +10,7 @@ The picture is the routed layout of run 013 (signal and clock wires, without fil
 
 | Release | Commit | Flow / RTL | Base | `make signoff` | `signoff run --release` |
 |---|---|---|---|---|---|
-| 1.2 | not released | `eco/` on 1.1 | 1.1, metal layers only | not yet signed off (run 019) | not run |
+| 1.2 | b69f110 | 8014853 base, f632736 revision / 0c7492c with `eco/` | 1.1, metal layers only | run 019: SIGNOFF PASS, 29 passed, then at b69f110 30 passed, own checks 13 of 13 | SIGNOFF PASS, 30 passed, record 16 of 16 |
 | 1.1 | f28a914 | 32d3416 / 0c7492c | 1.0 with decaps, spare cells and ECO route | run 013: SIGNOFF PASS, 29 passed, own checks 11 of 11 | SIGNOFF PASS, 29 passed, record 16 of 16 |
 | 1.0 | 627213a | 02bbdae / 0c7492c | none | run 011: SIGNOFF PASS, 29 passed, own checks 11 of 11 | SIGNOFF PASS, 29 passed, record 16 of 16 |
 
@@ -55,11 +55,11 @@ None of these is a sign-off check.
 
 - `FREQ_HYPOTHESES` is 2, so acquisition falls short of both standards (run 001; specification, Block sums and hypotheses).
 - The synthesized size is well above the planned 50,000 cells (run 013).
-- The bench takes 143 s of simulation against the suggested 40 s (run 019).
+- The bench takes 118 to 143 s of simulation against the suggested 40 s (run 019).
 - Dynamic drop is not judged (integration note, Decoupling).
 - The SRAMs have typical views only, so their timing, power and IR drop are estimates (integration note, SRAM views).
 - A real ECO repair reroutes the whole block, about an hour on 14 threads (run 015), and can stop with DRT-1231 on untouched pins several times (run 019). The route that keeps untouched wires left a marker on the revision (run 018). So every ECO route changes M1 to M7 and V1 to V6.
-- Release 1.2, the metal-only revision in which a core reset sets no interrupt cause, is not signed off. Its revised RTL passes bench, coverage and mutants, and its layout was routed to 0 markers on run 016's base, where the equivalence, frozen and timing checks passed but for a slew miss that the ECO script now buffers (run record 019). The clean build of run 019 has not yet given a verdict.
+- Release 1.2 is routed from the guides (`ECO_ROUTE=all`), so 27,687 nets and 13 layers differ from release 1.1's; the routes that keep finished wires stopped on DRT-1231 or left a marker (runs 018 and 019). Its clean build spans three commits with the same base inputs (run record 019).
 - Figures differ between machines of one kind (Notes across runs).
 
 ## Tools
