@@ -427,6 +427,27 @@ The command ended in SIGNOFF PARTIAL after about 13 minutes, with every check th
 
 Two of the drawn mutants lie in ``demod_registers.sv``. Mutant 10 is in the ``SCALING`` write and mutant 99 in the reset of ``irq``, and ``fabric_reset`` catches both. No mutant was drawn in the new condition of the cause bits, so the mutant draw did not reach it, and the failure on the frozen RTL above stands for it. The frozen RTL lacks the nonzero term of all four causes at once. The run requires all four counts to be nonzero before the resets and compares all four bits of ``IRQ_STATUS`` after them. We also took out each nonzero term alone, in four copies of the revised ``demod_registers.sv`` in a scratch checkout, and ran ``core_reset_causes`` on each through ``signoff run ... --only design,bench`` with a copy of ``designs/demod_r12.json`` that lists that run only (the copies are not committed). Each copy failed with only its own cause set after the core reset (``IRQ_STATUS`` read 00000001, 00000002, 00000004 and 00000008) and ``irq rose 54 fabric cycles after the first core reset began``, after 252 us of simulated time. The unchanged revised RTL passed the same way. Mutant 19, in the load of the status crossing, is listed as caught by ``core_reset_causes``.
 
+The bench keeps the beats of each epoch and tid in ``expected_beats [EPOCHS][TIDS][$]`` and ``observed_beats``. ``core_reset_causes`` needs five epochs, and the revision's testbench patch sets ``EPOCHS`` to 8 rather than 5. With 5 the runs failed on beats that the bench itself had mixed up. The cause is in Verilator 5.046, which the bench runs on. Where an ``int`` index of an unpacked array of queues is not narrowed to the array's range, Verilator writes through one temporary queue shared by every element: ``push_back`` goes to that temporary, and the whole temporary is then copied into the indexed element. Each element then holds every beat pushed so far. The generated C++ of this module shows it (``__Vlvbound`` temporary), and its runs count errors for ``E`` = 3 and 5 and none for 1, 2, 4 and 8::
+
+    module queue_array;
+      localparam int E = 5;
+      int q [E][$];
+      int errors = 0;
+      initial begin
+        for (int e = 0; e < E; e++)
+          for (int k = 0; k < 3; k++) q[e].push_back(e*16+k);
+        for (int e = 0; e < E; e++) begin
+          if (q[e].size() != 3) errors++;
+          for (int k = 0; k < 3 && q[e].size() > 0; k++) begin
+            int v; v = q[e].pop_front(); if (v != e*16+k) errors++;
+          end
+        end
+        $display("E=%0d errors=%0d", E, errors);
+      end
+    endmodule
+
+A two-dimensional array of the bench's beat type with 64 tids failed with 1, 3, 5, 6 and 7 epochs and passed with 2, 4, 8 and 16; with 4 epochs it failed with 48 and 63 tids. The bench's two arrays have 4 (release 1.1) or 8 (release 1.2) epochs and 64 tids, the sizes that passed. Icarus Verilog does not accept such an array at all. No other array of queues is indexed in the bench.
+
 What is not checked
 -------------------
 
