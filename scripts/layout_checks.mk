@@ -36,9 +36,10 @@ port-skew:
 chain-balance:
 	@$(call RUN_CHECK,chain_balance,PLACED_DB=$(DB) $(OPENROAD) -exit -no_init -threads $(NUM_CORES) scripts/check_scan.tcl)
 
-# A revision's floorplan is its base's.
-FLOORPLAN_DB ?= $(dir $(DB))2_scan.odb
+# A revision's floorplan is its base's. The name differs from the flow's
+# FLOORPLAN_DB (the floorplan stage's own database, before the scan swap).
+CHECK_FLOORPLAN_DB ?= $(dir $(DB))2_scan.odb
 
 utilization:
-	@$(call RUN_CHECK,utilization,FLOORPLAN_DB=$(FLOORPLAN_DB) PLACED_DB=$(DB) \
+	@$(call RUN_CHECK,utilization,FLOORPLAN_DB=$(CHECK_FLOORPLAN_DB) PLACED_DB=$(DB) \
 	  $(OPENROAD) -exit -no_init -threads $(NUM_CORES) scripts/check_floorplan.tcl)

@@ -44,7 +44,7 @@ echo "signoff: $verdict"
 OWN="DB=$BUILD/final.odb GDS=$BUILD/final.gds NETLIST=$BUILD/final.v LEF=$BUILD/views/demod.lef NUM_CORES=$CORES"
 # A revision is placed as its base and read by its patched testbench.
 if [ -n "${BASE_DIR:-}" ]; then
-  OWN="$OWN FLOORPLAN_DB=$BASE_DIR/2_scan.odb CHECK_TB_DIR=build/eco/src/tb"
+  OWN="$OWN CHECK_FLOORPLAN_DB=$BASE_DIR/2_scan.odb CHECK_TB_DIR=build/eco/src/tb"
 fi
 check scan_shift make --no-print-directory scan-shift $OWN
 check four_state make --no-print-directory four-state $OWN
