@@ -10,7 +10,7 @@ The picture is the routed layout of run 013 (signal and clock wires, without fil
 
 | Release | Commit | Flow / RTL | Base | `make signoff` | `signoff run --release` |
 |---|---|---|---|---|---|
-| 1.2 | b69f110 | 8014853 base, f632736 revision / 0c7492c with `eco/` | 1.1, metal layers only | run 019: SIGNOFF PASS, 29 passed, then at b69f110 30 passed, own checks 13 of 13 | SIGNOFF PASS, 30 passed, record 16 of 16 |
+| 1.2 | b098068 | b69f110 / 0c7492c with `eco/` | 1.1, metal layers only | run 020, one clean make: SIGNOFF PASS, 29 passed, own checks 13 of 13 (run 019, same sources over three commits: 30 passed) | SIGNOFF PASS, 30 passed, record 16 of 16 (run 020) |
 | 1.1 | f28a914 | 32d3416 / 0c7492c | 1.0 with decaps, spare cells and ECO route | run 013: SIGNOFF PASS, 29 passed, own checks 11 of 11 | SIGNOFF PASS, 29 passed, record 16 of 16 |
 | 1.0 | 627213a | 02bbdae / 0c7492c | none | run 011: SIGNOFF PASS, 29 passed, own checks 11 of 11 | SIGNOFF PASS, 29 passed, record 16 of 16 |
 
@@ -18,7 +18,7 @@ The picture is the routed layout of run 013 (signal and clock wires, without fil
 
 ## Targets
 
-Figures are those of run 019 (release 1.2: release 1.1's flow and RTL for the base, the revision of `eco/` on it) unless a row names another run.
+Figures are those of run 020 (release 1.2 at b098068: release 1.1's flow and RTL for the base, the revision of `eco/` on it) unless a row names another run.
 
 | Target | Limit | Measured |
 |---|---|---|
@@ -26,11 +26,11 @@ Figures are those of run 019 (release 1.2: release 1.1's flow and RTL for the ba
 | Bench | all pass | 14 of 14 items, ten runs |
 | Mutants | 85% of 30, 70% of 20 | 30 of 30, 20 of 20 in control logic |
 | Coverage | 90% of lines and branches | 99.3% of lines, 98.2% of branches |
-| Size | about 50,000 cells | 77,007 after synthesis at H = 2 (77,186 for the revised RTL), 85,507 placed |
-| Core clock at SS, 5% OCV, 30 ps | 1.0 GHz | setup +16.9 ps (func), +4.55 ns (shift) |
+| Size | about 50,000 cells | 77,007 after synthesis at H = 2 (77,186 for the revised RTL), 85,513 placed |
+| Core clock at SS, 5% OCV, 30 ps | 1.0 GHz | setup +22.5 ps (func), +4.55 ns (shift) |
 | Fabric clock, 75 ps | 400 MHz | met |
-| Hold, every mode and corner | met | +6.6 ps at FF |
-| Clocks | tree built, slew, port-register spread | pass, core_clk skew 76.7 ps at SS |
+| Hold, every mode and corner | met | +6.2 ps at FF |
+| Clocks | tree built, slew, port-register spread | pass, core_clk skew 79.1 ps at SS |
 | Utilization at start | 46% | 46% with scan flops (run 005), 49.7% after routing |
 | Outline | 3:2, long side east-west, fixed at RTL freeze | die 229.608 x 153.090 um, core 225.288 x 148.770 um |
 | Electrical | Liberty's slew, capacitance and fanout | met |
@@ -45,9 +45,9 @@ Figures are those of run 019 (release 1.2: release 1.1's flow and RTL for the ba
 | Scan | ten chains within 5% | 10 chains of 1,616 to 1,617 flops, shift passes |
 | Context loop (requirement 7) | within 48 cycles | at most 23 cycles |
 | M7 reserved tracks (requirement 9) | no shape | 0 shapes on 1,196 tracks |
-| Port-register skew | within the limit of the mean | sample 20.3, frame 17.5, AHB 8.3 ps at SS |
+| Port-register skew | within the limit of the mean | sample 19.8, frame 15.9, AHB 8.5 ps at SS |
 | Equivalence, RTL match, structure, crossings, gate-level simulation | sign-off bars | pass |
-| Metal-only revision (release 1.2) | base layers, ports, pins, pin order, outline and clock tree frozen | pass; 0 cells added, moved, removed or resized, 27,687 nets rerouted, 13 layers changed (M1 to M7, V1 to V6) |
+| Metal-only revision (release 1.2) | base layers, ports, pins, pin order, outline and clock tree frozen | pass; 0 cells added, moved, removed or resized, 27,163 nets rerouted, 13 layers changed (M1 to M7, V1 to V6) |
 
 ## Open items
 
@@ -55,11 +55,12 @@ None of these is a sign-off check.
 
 - `FREQ_HYPOTHESES` is 2, so acquisition falls short of both standards (run 001; specification, Block sums and hypotheses).
 - The synthesized size is well above the planned 50,000 cells (run 013).
-- The bench takes 118 to 143 s of simulation against the suggested 40 s (run 019).
+- The bench takes 118 to 148 s of simulation against the suggested 40 s (runs 019 and 020).
 - Dynamic drop is not judged (integration note, Decoupling).
 - The SRAMs have typical views only, so their timing, power and IR drop are estimates (integration note, SRAM views).
 - A real ECO repair reroutes the whole block, about an hour on 14 threads (run 015), and can stop with DRT-1231 on untouched pins several times (run 019). The route that keeps untouched wires left a marker on the revision (run 018). So every ECO route changes M1 to M7 and V1 to V6.
-- Release 1.2 is routed from the guides (`ECO_ROUTE=all`), so 27,687 nets and 13 layers differ from release 1.1's; the routes that keep finished wires stopped on DRT-1231 or left a marker (runs 018 and 019). Its clean build spans three commits with the same base inputs (run record 019).
+- Release 1.2 is routed from the guides (`ECO_ROUTE=all`), so 27,163 nets and 13 layers differ from release 1.1's; the routes that keep finished wires stopped on DRT-1231 or left a marker (runs 018 and 019).
+- The clock tree stage's mirroring step breaks ties in an order that varies between runs, so clean builds of one commit on one machine give different bases and figures (runs 016, 019 and 020; Notes across runs). The fix changes the base and waits for a release that rebuilds it.
 - Figures differ between machines of one kind (Notes across runs).
 
 ## Tools
