@@ -176,7 +176,7 @@ With the clone at d71fbf7 (run 020's record committed, documents only), two runs
 - ``signoff run signoff/demod_r12.toml --release -j 6 --out build/signoff/release_r12`` gave ``SIGNOFF PASS demod_r12: 30 passed; not applicable: antenna, rebuilt, levels, faults`` at 05:25, with the release bars met and ``record`` 16 of 16 against the committed figures. Its figures equal the make's.
 - ``make signoff-base NUM_CORES=8`` signed off the base alone: ``SIGNOFF PASS demod: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults``. Its figures equal run 016's sign-off of release 1.1's flow: setup +22.9 / +141.8 / +199.5 ps at SS / TT / FF, hold +22.3 / +13.3 / +6.7 ps, core_clk skew 78.3 ps, 85,513 cells, 451,030.756 um of wire and 826,571 vias. Ten of our own checks passed and ``utilization`` failed: ``MISS utilization 42.46% of the core with scan flops, before placement (target 46 +/- 1)``. That was a fault of the check. Commit b69f110 gave the check a make variable ``FLOORPLAN_DB``, which the flow already defines as the floorplan stage's database, before the scan swap, so the base's check read that database and counted no scan flops. The revision's check was given the right file on the command line and passed. Commit e5d46f1 renames the variable to ``CHECK_FLOORPLAN_DB``; the base's check then passed on the same database by hand.
 
-``make signoff-base NUM_CORES=14`` at e5d46f1 in the same clone started at 05:29.
+``make signoff-base NUM_CORES=14`` at e5d46f1 in the same clone, 05:29 to 06:05, rebuilt nothing and gave ``SIGNOFF PASS demod: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults`` and 11 of 11 own checks (``utilization``: ``FLOORPLAN CHECK PASSED``), exit status 0. ``.ci/run`` from a clean clone of eadf791 with an empty HOME ran beside it, 05:30 to 05:50, and passed 11 of 11 steps.
 
 Not done or not checked
 -----------------------

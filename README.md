@@ -73,7 +73,7 @@ The project needs the tools of the `chip` machine: OpenROAD and OpenROAD-flow-sc
 
 | Command | What it does |
 |---|---|
-| `make ci` | the CI test (`.ci/run`): model tests, `signoff --only lock,design,bench,coverage,mutants` for the base and for release 1.2's patched sources, the flow to scan stitch, `signoff --early`, floorplan and scan checks; from a clean clone of f177d45 with an empty HOME, `.ci/run` passed 11 of 11 steps in 19 minutes |
+| `make ci` | the CI test (`.ci/run`): model tests, `signoff --only lock,design,bench,coverage,mutants` for the base and for release 1.2's patched sources, the flow to scan stitch, `signoff --early`, floorplan and scan checks; from a clean clone of eadf791 with an empty HOME, `.ci/run` passed 11 of 11 steps in 21 minutes beside a sign-off run |
 | `make cases`, `make model-test` | `tests/cases/` from the model, the model's pytest suite |
 | `make bench` | `signoff --only lock,design,bench` |
 | `make synth floorplan scan_swap pdn place scan_stitch detail_place cts global_route detail_route eco finish gds` | the flow stages, each saving its database in `build/demod/` |
