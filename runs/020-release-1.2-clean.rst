@@ -178,6 +178,8 @@ With the clone at d71fbf7 (run 020's record committed, documents only), two runs
 
 ``make signoff-base NUM_CORES=14`` at e5d46f1 in the same clone, 05:29 to 06:05, rebuilt nothing and gave ``SIGNOFF PASS demod: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults`` and 11 of 11 own checks (``utilization``: ``FLOORPLAN CHECK PASSED``), exit status 0. ``.ci/run`` from a clean clone of eadf791 with an empty HOME ran beside it, 05:30 to 05:50, and passed 11 of 11 steps.
 
+Last, ``make signoff NUM_CORES=14`` at dda61c6 (the renamed variable on the revision's path too) ran in the same clone, 06:07 to 06:37. It rebuilt nothing and gave ``SIGNOFF PASS demod_r12: 30 passed; not applicable: antenna, rebuilt, levels, faults`` (``record`` 16 of 16) and 13 of 13 own checks, exit status 0, with the figures above.
+
 Not done or not checked
 -----------------------
 
