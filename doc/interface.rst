@@ -174,14 +174,14 @@ Every transferred sample is accepted or dropped at the input register:
      - Outcome
    * - Tag above 47
      - Dropped, ``TAG_ERRORS`` counts
-   * - Stream context still in the context loop (an accepted sample of the stream was transferred 1 to 23 cycles earlier)
+   * - Stream context still in the context loop (an accepted sample of the stream was transferred 1 to 23 cycles earlier, or 1 to 25 and 1 to 26 cycles at ``FREQ_HYPOTHESES`` = 4 and 8)
      - Dropped, ``REVISIT_ERRORS`` counts
    * - Stream disabled in ``STREAM_ENABLE``
      - Dropped, not counted, context untouched
    * - Otherwise
      - Accepted, ``SAMPLE_COUNT`` advances
 
-The context loop runs from the edge after a sample's transfer to its context write-back. It lasts 23 cycles in this product (``CONTEXT_LOOP_CYCLES`` of ``demod`` at ``FREQ_HYPOTHESES`` = 2), well inside the 48-cycle revisit interval. Distances count rising edges of ``core_clk`` between the two transfers, so a sample of the same stream 24 or more cycles after the previous accepted one passes this check. Only accepted samples start a context loop, so a dropped sample never causes a later one to be dropped. A dropped sample of an enabled stream is lost to that stream, so its sample counter and loops run one sample short.
+The context loop runs from the edge after a sample's transfer to its context write-back. It lasts 23 cycles in this product (``CONTEXT_LOOP_CYCLES`` of ``demod`` at ``FREQ_HYPOTHESES`` = 2), 25 cycles at ``FREQ_HYPOTHESES`` = 4 and 26 cycles at 8, because the correlator latency grows with the number of hypotheses. All three lie well inside the 48-cycle revisit interval. Distances count rising edges of ``core_clk`` between the two transfers, so a sample of the same stream that follows the previous accepted one by more than the loop length (24 or more cycles in this product) passes this check. Only accepted samples start a context loop, so a dropped sample never causes a later one to be dropped. A dropped sample of an enabled stream is lost to that stream, so its sample counter and loops run one sample short.
 
 The timestamp of an accepted sample is the value of ``SAMPLE_COUNT`` before it advances for that sample, so the first sample accepted after a core reset has timestamp 0.
 
@@ -396,7 +396,7 @@ Configuration registers
      - ``ABORTS``
      - RO
      - 0
-     - [15:0] refused headers and aborted frames, wraps
+     - [15:0] refused headers and frames aborted for a full FIFO (status 2), wraps. Frames closed for signal lost (status 3) are not counted.
      - Sets cause 2 (see Interrupt causes)
    * - 0x034
      - ``FRAMES``
@@ -422,7 +422,7 @@ Register values reach the core through the configuration crossing. The core neve
 Interrupt causes
 ^^^^^^^^^^^^^^^^
 
-``irq`` is the registered OR of ``IRQ_STATUS & IRQ_ENABLE``. In release 1.2 a cause bit of ``IRQ_STATUS`` is set when a new snapshot shows that its counter has changed and that the new count is not zero. The first snapshot after a fabric reset only primes the comparison and sets no cause. A core reset returns the counters to zero, and the snapshot that shows the zeros sets no cause, so a core reset alone never raises ``irq``. Causes set before the reset stay set until software clears them, because the core reset does not reach ``IRQ_STATUS``.
+``irq`` is the registered OR of ``IRQ_STATUS & IRQ_ENABLE``. In release 1.2 a cause bit of ``IRQ_STATUS`` is set when a new snapshot shows that its counter has changed and that the new count is not zero. The counter registers are loaded one fabric cycle before the causes that their snapshot sets, so software that reads ``IRQ_STATUS`` and then the counter sees the count that set the cause or a later one. The first snapshot after a fabric reset only primes the comparison and sets no cause. A core reset returns the counters to zero, and the snapshot that shows the zeros sets no cause, so a core reset alone never raises ``irq``. Causes set before the reset stay set until software clears them, because the core reset does not reach ``IRQ_STATUS``.
 
 Releases 1.0 and 1.1 set a cause on any change of its counter, including a change to zero. A core reset returns nonzero counters to zero, which the next snapshot shows as a change, so it sets their causes.
 
@@ -452,7 +452,7 @@ Crossings
 - Status, core to fabric: the core loads a snapshot of the counters and raises a request. The fabric takes the snapshot and acknowledges. This also repeats without end, and a new snapshot lands every few fabric cycles.
 - The held copies have no reset. After a reset of either side, that side starts a new transfer only when its own request is low and the synchronized acknowledge of the last transfer has fallen. The handshake flops of each side stay in reset for 7 fabric or 15 core cycles after its reset ends, so an acknowledge still in a synchronizer has landed first. Data held for a transfer in flight therefore never changes while the other side may take it.
 
-While both domains are out of reset, a register write takes effect in the core within 40 fabric cycles, and a counter read lags the core by at most 40 fabric cycles.
+While both domains are out of reset, a register write takes effect in the core within 40 fabric cycles, and a counter read lags the core by at most 40 fabric cycles, except that the first snapshot after a fabric reset can hold the counts of when the reset began.
 
 Resets
 ------
