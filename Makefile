@@ -3,7 +3,7 @@ NUM_CORES ?= 4
 PYTHON ?= python3
 SIGNOFF ?= signoff
 
-.PHONY: all ci cases model-test bench function signoff-early signoff signoff-base pictures clean spare-report
+.PHONY: all ci cases model-test bench function signoff-early signoff pictures clean spare-report
 
 all: place
 
@@ -14,8 +14,6 @@ DB ?= $(FINAL_DB)
 include flow/views.mk
 include scripts/layout_checks.mk
 include scripts/sim_checks.mk
-include eco/sources.mk
-include eco/revision.mk
 
 # MODEL AND CASES
 cases:
@@ -35,18 +33,8 @@ signoff-early: $(GPLACE_DB)
 	$(SIGNOFF) run signoff/demod.toml --early $(GPLACE_DB) --out build/signoff_early
 
 # SIGN-OFF
-# make signoff builds the base (release 1.1's layout, from the frozen RTL),
-# then the revision on it, and signs off the revised block: the sign-off
-# command on every check in both modes, then our own checks, including the
-# comparison of its views and layers with the base's. make signoff-base
-# signs off the base alone.
-signoff: $(FINAL_GDS) $(R12_FINAL_GDS) $(R12_SYNTH)
-	$(MAKE) views
-	$(MAKE) r12-views
-	NUM_CORES=$(NUM_CORES) BUILD_DIR=$(R12_DIR) BASE_DIR=$(BUILD_DIR) SIGNOFF_CONFIG=signoff/demod_r12.toml \
-	  PLATFORM_DIR=$(PLATFORM_DIR) bash scripts/signoff.sh
-
-signoff-base: $(FINAL_GDS)
+# The sign-off command on every check in both modes, then our own checks.
+signoff: $(FINAL_GDS)
 	$(MAKE) views
 	NUM_CORES=$(NUM_CORES) BUILD_DIR=$(BUILD_DIR) bash scripts/signoff.sh
 

@@ -82,7 +82,8 @@
       "+test=core_reset",
       "+test=fabric_reset",
       "+test=errors",
-      "+test=backpressure"
+      "+test=backpressure",
+      "+test=core_reset_causes"
     ],
     "timescale": "1ns/1ps"
   },

@@ -30,6 +30,7 @@ LE_BLOCK1_FIRST_STEP = 4
 LE_BLOCK1_LAST_STEP = 36
 PATH_METRIC_START = 64
 HEAD_FIRST_TIMER = 16
+MAX_PEAK_WIDTH = 8
 TAN_SECTOR = 106  # tan(22.5 degrees) * 256
 
 SINE_TABLE = [rnd_half_away(2047 * math.sin(2 * math.pi * k / 1024)) for k in range(1024)]
@@ -97,6 +98,8 @@ class Stream:
         self.early = 0
         self.peak = 0
         self.aligned_level = 0
+        self.width = 1
+        self.widening = 0
         self.c_done = 0
         self.track_phase = 0
         self.tint = 0
@@ -269,6 +272,8 @@ class Receiver:
         stream.rssi = sat_unsigned(magnitude >> 2, 8)
         stream.peak = stream.rssi
         stream.aligned_level = stream.rssi
+        stream.width = 1
+        stream.widening = 1
 
     def le_preamble_update(self, stream, phase, chips_i, chips_q):
         pattern, bin_index, magnitude, _, _ = self.correlate(
@@ -279,19 +284,44 @@ class Receiver:
             stream.peak = level
             stream.aligned_level = level
             stream.timer = 0
+            stream.width = 1
+            stream.widening = 1
             return
-        if phase != stream.track_phase:
-            return
-        stream.timer += 1
-        if stream.timer % 8 == 0:
+
+        # flat top of the preamble peak
+        if stream.widening:
+            if pattern == LE_PREAMBLE_PATTERN and level == stream.peak and stream.width < MAX_PEAK_WIDTH:
+                stream.width += 1
+            else:
+                stream.widening = 0
+
+        if phase == stream.track_phase:
+            stream.timer += 1
+        check_phase = (stream.track_phase + ((stream.width - 1) >> 1)) & 3
+        if phase == check_phase and stream.timer > 0 and stream.timer % 8 == 0:
             if (stream.timer >= HEAD_FIRST_TIMER and pattern == ACCESS_HEAD_PATTERN
-                    and magnitude >= self.config.le_threshold and level > stream.aligned_level):
+                    and magnitude >= self.head_threshold() and self.head_level_hit(stream, level)):
                 last_block = self.correlator.last_block_sum(chips_i, chips_q, ACCESS_HEAD_PATTERN)
                 self.enter_le_track(stream, bin_index, last_block)
                 return
             stream.aligned_level = level
-        if stream.timer >= 8 * self.config.preamble_timeout:
+        if phase == stream.track_phase and stream.timer >= 8 * self.config.preamble_timeout:
             self.return_to_search(stream)
+
+    @staticmethod
+    def head_level_hit(stream, level):
+        # A tie with the window before is taken only near the peak. A weaker tie is more often
+        # the window 8 symbols early, which some access addresses match almost as well.
+        aligned = stream.aligned_level
+        peak = stream.peak
+        return level > aligned or (level >= aligned - (aligned >> 3) and level >= peak - (peak >> 2))
+
+    def head_threshold(self):
+        # Midway between the bins at H = 8 the head loses up to 6 dB and is tried at one phase only.
+        threshold = self.config.le_threshold
+        if self.hypotheses == 8:
+            threshold -= threshold >> 2
+        return threshold
 
     def enter_le_track(self, stream, bin_index, last_block):
         stream.mode = MODE_LE_TRACK
@@ -299,9 +329,8 @@ class Receiver:
         stream.tint = 0
         stream.quad, stream.pending = self.boundary_phase(bin_index, last_block)
 
-        # The first phase above threshold is usually the earliest of a flat peak, so
-        # tracking starts one phase later and the first symbol spans 20 samples.
-        stream.c_done = (stream.c + 4) & 15
+        # Tracking starts 4 samples after the centre of the flat top, where the loops pull in best.
+        stream.c_done = (stream.c + 4 + 2 * ((stream.width - 1) & 1)) & 15
         stream.skip = 1
 
         # trellis

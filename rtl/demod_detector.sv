@@ -309,10 +309,17 @@ module demod_detector
   logic zero_hit;
   logic above_peak;
   logic relock;
+  logic preamble_update;
+  logic widen;
   logic locked;
   logic head_check;
+  logic head_hit;
+  logic head_level_hit;
   logic acquire;
   logic [11:0] timer;
+  logic [11:0] check_timer;
+  logic [1:0]  check_phase;
+  logic [11:0] head_threshold;
 
   assign window_le = window_valid && !window.sideband[2];
   assign window_zigbee = window_valid && window.sideband[2];
@@ -321,9 +328,31 @@ module demod_detector
   assign zero_hit = window_zigbee && window.pattern == 5'd0 && zigbee_hit;
   assign above_peak = level > peak;
   assign relock = le.mode == MODE_LE_PREAMBLE && window_le && !window.pattern[0] && above_peak;
-  assign locked = le.mode == MODE_LE_PREAMBLE && window_le && !relock && window.sideband[1:0] == preamble.locked_phase;
+  assign preamble_update = le.mode == MODE_LE_PREAMBLE && window_le && !relock;
+  assign widen = preamble_update && preamble.widening && !window.pattern[0] && level == peak && preamble.width != 3'd7;
+  assign locked = preamble_update && window.sideband[1:0] == preamble.locked_phase;
   assign timer = preamble.timer + 12'd1;
-  assign head_check = locked && timer[2:0] == 3'd0;
+
+  // The head is checked at the middle of the flat top. Later in the sweep the timer has
+  // already counted the update at the locked phase.
+  assign check_phase = preamble.locked_phase + preamble.width[2:1];
+  assign check_timer = (check_phase == preamble.locked_phase) ? timer : preamble.timer;
+  assign head_check = preamble_update && window.sideband[1:0] == check_phase && check_timer[2:0] == 3'd0 &&
+                      check_timer != 12'd0;
+
+  // Midway between the bins at H = 8 the head loses up to 6 dB and is tried at one phase only.
+  if (FREQ_HYPOTHESES == 8) begin : g_head_threshold
+    assign head_threshold = le_threshold - {2'd0, le_threshold[11:2]};
+  end else begin : g_head_threshold
+    assign head_threshold = le_threshold;
+  end
+  assign head_hit = {1'b0, window.magnitude} >= head_threshold;
+
+  // A tie with the window before is taken only near the peak. A weaker tie is more often the
+  // window 8 symbols early, which some access addresses match almost as well.
+  assign head_level_hit = level > preamble.aligned ||
+                          ({1'b0, level} + {4'd0, preamble.aligned[7:3]} >= {1'b0, preamble.aligned} &&
+                           {1'b0, level} + {3'd0, preamble.peak[7:2]} >= {1'b0, preamble.peak});
   assign acquire = le.mode == MODE_ZIGBEE_TRACK && window_zigbee && zigbee.state == ZIGBEE_PREAMBLE &&
                    zigbee.symbol_count == 9'd1 && zigbee.chip_count < 5'd2 && window.pattern == 5'd0 && above_peak;
 
@@ -335,6 +364,8 @@ module demod_detector
   logic               flag_enter_preamble;     // from SEARCH, or out of an 802.15.4 preamble
   logic               flag_enter_zigbee;       // from SEARCH, or out of LE_PREAMBLE
   logic               flag_relock;
+  logic               flag_preamble_update;
+  logic               flag_widen;
   logic               flag_locked;
   logic               flag_head_check;         // timer at a multiple of 8
   logic               flag_enter_track;
@@ -374,9 +405,11 @@ module demod_detector
                            (le.mode == MODE_ZIGBEE_TRACK && zigbee.state == ZIGBEE_PREAMBLE && above_peak));
     flag_enter_zigbee <= zero_hit && (le.mode == MODE_SEARCH || (le.mode == MODE_LE_PREAMBLE && above_peak));
     flag_relock <= relock;
+    flag_preamble_update <= preamble_update;
+    flag_widen <= widen;
     flag_locked <= locked;
     flag_head_check <= head_check;
-    flag_enter_track <= head_check && timer[11:4] != 8'd0 && window.pattern[0] && le_hit && level > preamble.aligned;
+    flag_enter_track <= head_check && check_timer[11:4] != 8'd0 && window.pattern[0] && head_hit && head_level_hit;
     flag_timer_expired <= timer >= {5'd0, preamble_timeout, 3'd0};
     flag_timer <= timer;
     flag_acquire <= acquire;
@@ -452,6 +485,7 @@ module demod_detector
     preamble_entry.locked_phase = flag_phase;
     preamble_entry.peak = flag_level;
     preamble_entry.aligned = flag_level;
+    preamble_entry.widening = 1'b1;
 
     zigbee_entry = '0;
     zigbee_entry.mode = MODE_ZIGBEE_TRACK;
@@ -462,15 +496,15 @@ module demod_detector
     zigbee_entry.state = ZIGBEE_PREAMBLE;
     zigbee_entry.symbol_count = 9'd1;
 
-    // The first phase above threshold is usually the early edge of a flat peak, so tracking
-    // starts one phase later with the skip flag set, and the residual phase is left pending.
+    // Tracking starts 4 samples after the middle of the flat top, where the loops pull in
+    // best, with the skip flag set. The residual phase is left pending.
     track_entry = '0;
     track_entry.mode = MODE_LE_TRACK;
     track_entry.sample_counter = next_counter;
     track_entry.frequency = flag_le_frequency;
     track_entry.pending = {entry_phase[2:0], 5'd0};
     track_entry.front_clear = 1'b1;
-    track_entry.completion_counter = current.sample_counter + 4'd4;
+    track_entry.completion_counter = current.sample_counter + 4'd4 + {2'd0, current_preamble.width[0], 1'b0};
     track_entry.skip = 1'b1;
     track_entry.quadrant = entry_phase[4:3] + {1'b0, entry_phase[2]};
     track_entry.coding = CODING_BLOCK1;
@@ -522,15 +556,24 @@ module demod_detector
           next_preamble.peak = flag_level;
           next_preamble.aligned = flag_level;
           next_preamble.timer = 12'd0;
+          next_preamble.width = 3'd0;
+          next_preamble.widening = 1'b1;
         end else if (flag_enter_track) begin
           next_le = track_entry;
           next_view = VIEW_LE;
-        end else if (flag_locked) begin
-          next_preamble.timer = flag_timer;
+        end else if (flag_preamble_update) begin
+          if (flag_widen) begin
+            next_preamble.width = current_preamble.width + 3'd1;
+          end else begin
+            next_preamble.widening = 1'b0;
+          end
           if (flag_head_check) begin
             next_preamble.aligned = flag_level;
           end
-          to_search = flag_timer_expired;
+          if (flag_locked) begin
+            next_preamble.timer = flag_timer;
+            to_search = flag_timer_expired;
+          end
         end else if (flag_enter_zigbee) begin
           next_zigbee = zigbee_entry;
           next_view = VIEW_ZIGBEE;

@@ -117,7 +117,7 @@ package demod_pkg;
     logic [7:0]         length;
   } back_le_t;
 
-  // back word [63:7] in LE_PREAMBLE
+  // back word [63:3] in LE_PREAMBLE
   typedef struct packed {
     logic [1:0]         mode;
     logic [3:0]         sample_counter;
@@ -128,6 +128,8 @@ package demod_pkg;
     logic [11:0]        timer;
     logic [7:0]         peak;
     logic [7:0]         aligned;
+    logic [2:0]         width;                     // updates in the flat top of the peak, less one
+    logic               widening;
   } back_preamble_t;
 
   // back word [63:0] in ZIGBEE_TRACK

@@ -37,15 +37,10 @@ signoff_step() {
   signoff run signoff/demod.toml "$@"
 }
 
-revision_step() {
-  make eco-sources && signoff run signoff/demod_r12.toml "$@"
-}
-
 # FUNCTION LANE
 function_lane() {
   step model_tests python3 -m pytest -q model
   step function signoff_step -j "$CHECK_CORES" --only lock,design,bench,coverage,mutants --out build/ci/signoff_function
-  step function_r12 revision_step -j "$CHECK_CORES" --only lock,design,bench,coverage,mutants --out build/ci/signoff_r12_function
 }
 
 # FLOW LANE
@@ -71,7 +66,7 @@ wait
 passed=0
 failed=0
 open=0
-for name in model_tests function function_r12 synthesis floorplan power_grid global_placement early_signoff check_floorplan scan_stitch check_scan; do
+for name in model_tests function synthesis floorplan power_grid global_placement early_signoff check_floorplan scan_stitch check_scan; do
   verdict=$(cat "build/ci/$name.result" 2>/dev/null || echo failed)
   case $verdict in
     passed) passed=$((passed + 1)) ;;

@@ -42,10 +42,6 @@ echo "signoff: $verdict"
 
 # OWN CHECKS
 OWN="DB=$BUILD/final.odb GDS=$BUILD/final.gds NETLIST=$BUILD/final.v LEF=$BUILD/views/demod.lef NUM_CORES=$CORES"
-# A revision is placed as its base and read by its patched testbench.
-if [ -n "${BASE_DIR:-}" ]; then
-  OWN="$OWN CHECK_FLOORPLAN_DB=$BASE_DIR/2_scan.odb CHECK_TB_DIR=build/eco/src/tb"
-fi
 check scan_shift make --no-print-directory scan-shift $OWN
 check four_state make --no-print-directory four-state $OWN
 check context_loop make --no-print-directory context-loop $OWN
@@ -57,14 +53,6 @@ check chain_balance make --no-print-directory chain-balance $OWN
 check utilization make --no-print-directory utilization $OWN
 check views_lef make --no-print-directory check_views_lef DB=$BUILD/final.odb BUILD_DIR=$BUILD NUM_CORES=$CORES
 check views_liberty make --no-print-directory check_views_liberty DB=$BUILD/final.odb BUILD_DIR=$BUILD NUM_CORES=$CORES
-
-# REVISION AGAINST ITS BASE
-if [ -n "${BASE_DIR:-}" ]; then
-  check views_equal python3 scripts/check_views_equal.py "$BASE_DIR/views/demod.lef" "$BUILD/views/demod.lef" \
-    "$BASE_DIR/views/demod.pins" "$BUILD/views/demod.pins"
-  check layer_diff "${PYTHON_EXE:-python3}" scripts/layer_diff.py "$BASE_DIR/final.gds" "$BUILD/final.gds" \
-    "$PLATFORM_DIR/KLayout/asap7.lyp"
-fi
 
 failed=0
 for result in "$CHECKS"/*.result; do

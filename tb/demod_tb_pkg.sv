@@ -17,7 +17,7 @@ package demod_tb_pkg;
   localparam logic [11:0] REG_FRAMES           = 12'h034;
   localparam logic [11:0] REG_SAMPLE_COUNT     = 12'h038;
 
-  localparam logic [31:0] ID_VALUE = 32'h444D_0001;
+  localparam logic [31:0] ID_VALUE = 32'h444D_0003;
 
   // AHB TRANSFER TYPES
   localparam logic [1:0] HTRANS_IDLE   = 2'b00;
@@ -40,7 +40,9 @@ package demod_tb_pkg;
 
   localparam int STREAMS = 48;
   localparam int TIDS    = 64;
-  localparam int EPOCHS  = 4;
+  // The cause run needs five epochs. Verilator 5.046 mixed up the beat queues of the bench
+  // with 5 here, so the count is rounded up to a power of two.
+  localparam int EPOCHS  = 8;
 
   typedef struct packed {
     logic [1:0]  user;
