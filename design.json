@@ -77,6 +77,7 @@
       "+test=workload",
       "+test=le_coding",
       "+test=strong_weak",
+      "+test=le_strong",
       "+test=zigbee",
       "+test=aligned",
       "+test=core_reset",

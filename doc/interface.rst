@@ -323,7 +323,7 @@ Configuration registers
    * - 0x000
      - ``ID``
      - RO
-     - 0x444D_0002 (1.2), 0x444D_0001 (1.0 and 1.1)
+     - 0x444D_0003 (1.3), 0x444D_0002 (1.2), 0x444D_0001 (1.0 and 1.1)
      - [31:16] block identifier, [15:0] revision
      -
    * - 0x004
@@ -413,7 +413,7 @@ Configuration registers
 
 Fields not listed read zero. The configuration registers and ``IRQ_ENABLE`` are reset by the fabric reset, and ``IRQ_STATUS`` is cleared by it.
 
-``ID`` holds the block identifier 0x444D in [31:16] and the revision in [15:0]. The revision is 0x0001 in releases 1.0 and 1.1 and 0x0002 in release 1.2. Software can read it to tell which cause rule applies.
+``ID`` holds the block identifier 0x444D in [31:16] and the revision in [15:0]. The revision is 0x0001 in releases 1.0 and 1.1, 0x0002 in release 1.2 and 0x0003 in release 1.3. Software can read it to tell which cause rule applies.
 
 The counters live in the core domain and are reset by the core reset. ``ABORTS`` counts when a header is refused or a frame is aborted, and ``FRAMES`` counts a closing beat when it enters its closing slot, so both can run ahead of the frame stream while ``frame_tready`` is low. The fabric reads the counters through a snapshot (see Crossings). After a fabric reset the counters read zero until the first snapshot lands, and then show the core's counts.
 
@@ -422,18 +422,18 @@ Register values reach the core through the configuration crossing. The core neve
 Interrupt causes
 ^^^^^^^^^^^^^^^^
 
-``irq`` is the registered OR of ``IRQ_STATUS & IRQ_ENABLE``. In release 1.2 a cause bit of ``IRQ_STATUS`` is set when a new snapshot shows that its counter has changed and that the new count is not zero. The counter registers are loaded one fabric cycle before the causes that their snapshot sets, so software that reads ``IRQ_STATUS`` and then the counter sees the count that set the cause or a later one. The first snapshot after a fabric reset only primes the comparison and sets no cause. A core reset returns the counters to zero, and the snapshot that shows the zeros sets no cause, so a core reset alone never raises ``irq``. Causes set before the reset stay set until software clears them, because the core reset does not reach ``IRQ_STATUS``.
+``irq`` is the registered OR of ``IRQ_STATUS & IRQ_ENABLE``. From release 1.2 a cause bit of ``IRQ_STATUS`` is set when a new snapshot shows that its counter has changed and that the new count is not zero. The counter registers are loaded one fabric cycle before the causes that their snapshot sets, so software that reads ``IRQ_STATUS`` and then the counter sees the count that set the cause or a later one. The first snapshot after a fabric reset only primes the comparison and sets no cause. A core reset returns the counters to zero, and the snapshot that shows the zeros sets no cause, so a core reset alone never raises ``irq``. Causes set before the reset stay set until software clears them, because the core reset does not reach ``IRQ_STATUS``.
 
 Releases 1.0 and 1.1 set a cause on any change of its counter, including a change to zero. A core reset returns nonzero counters to zero, which the next snapshot shows as a change, so it sets their causes.
 
-Each snapshot is compared with the one before it and with zero, and nothing else. The rule of release 1.2 therefore has these limits:
+Each snapshot is compared with the one before it and with zero, and nothing else. The rule of releases 1.2 and 1.3 therefore has these limits:
 
 .. list-table::
    :header-rows: 1
    :widths: 34 38 28
 
    * - Case
-     - Release 1.2
+     - Releases 1.2 and 1.3
      - Releases 1.0 and 1.1
    * - A count wraps from 0xFFFF and is exactly zero at a snapshot
      - No cause. The next event of that counter sets it at the next snapshot.
@@ -467,7 +467,7 @@ Each domain has one synchronous, active-low reset. The port interfaces take the 
    * - ``core_rst_n`` low
      - ``sample_tready`` and ``frame_tvalid`` low from the first edge. Open frames, the output FIFO, the scoreboard and all core counters are cleared. The fabric domain and its registers are unaffected, and counter reads keep returning the last snapshot taken before the reset.
    * - ``core_rst_n`` rises
-     - The core clears every context and window word (128 cycles) and waits for a configuration transfer that the fabric started after the release. A request already high at the release is acknowledged without being taken. ``sample_tready`` rises when both are done, within 200 core cycles while the fabric domain runs. The first sample accepted runs on the programmed configuration. Counter reads show zero from the first snapshot after the release, which sets no cause in release 1.2.
+     - The core clears every context and window word (128 cycles) and waits for a configuration transfer that the fabric started after the release. A request already high at the release is acknowledged without being taken. ``sample_tready`` rises when both are done, within 200 core cycles while the fabric domain runs. The first sample accepted runs on the programmed configuration. Counter reads show zero from the first snapshot after the release, which sets no cause from release 1.2.
    * - ``fabric_rst_n`` low
      - ``irq`` falls and ``ahb_hreadyout`` is high from the first edge, and the registers take their reset values at the second. A transfer presented during the reset completes without a wait state and has no effect, and a read returns zero. The core keeps running on its last configuration.
    * - ``fabric_rst_n`` rises
@@ -501,7 +501,7 @@ Registers
      - ``workload``, whose ``SAMPLE_COUNT`` polls accept either snapshot
    * - A counter read against its clear by a core reset
      - As in Resets.
-     - ``core_reset_causes`` (release 1.2), which polls ``SAMPLE_COUNT`` through each of its four core resets. The other runs read the counters only during their start-up reset, before any snapshot, when they read zero.
+     - ``core_reset_causes`` (from release 1.2), which polls ``SAMPLE_COUNT`` through each of its four core resets. The other runs read the counters only during their start-up reset, before any snapshot, when they read zero.
    * - A configuration write while the previous configuration transfer is crossing
      - The register takes the value at once and reads it back. The held copy in flight is not changed, and the value reaches the core with the next copy. Writes that fall between two loads of the held copy reach the core together, and of two writes to one register only the later one does. Writes to several registers can be split over two transfers, so for a while the core may run on the first new value with the old value of the other.
      - Every run writes its configuration during the start-up core reset, while the transfer waits for the core. No run writes one while the core runs. The configuration unit bench does, with fabric resets at every phase of a transfer.
@@ -581,7 +581,7 @@ Resets of one domain
      - As in Resets. A stalled beat is withdrawn.
      - ``core_reset``
    * - A core reset with every cause enabled and every counter nonzero
-     - The counters return to zero and, in release 1.2, no cause is set (see Interrupt causes).
+     - The counters return to zero and, from release 1.2, no cause is set (see Interrupt causes).
      - ``core_reset_causes``, with four resets at four phases of the status handshake
    * - A fabric reset in mid-traffic with the core running
      - As in Resets. The sample and frame streams keep running.

@@ -279,6 +279,35 @@ def case_backpressure():
     return plan
 
 
+def case_le_strong():
+    generator = np.random.default_rng(910)
+    plan = Plan(samples=11760, seed=0x5BE0CD19)
+
+    # At these amplitudes the chips clip, so the preamble peak is flat over several phases. At 0 Hz
+    # the head is found at the middle of the flat top, and near 13 kHz it ties with the window
+    # before it. No stream has noise.
+    plan.add(2, transmitter.le_coded_packet(bytes.fromhex("84945F76"), 2, 2), 404,
+             Impairments(1200, 0, 5.4615, 0.641))
+    plan.add(13, transmitter.le_coded_packet(bytes.fromhex("E964625B"), 13, 2), 412,
+             Impairments(1800, 13e3, 1.5504, 0.5961))
+    for tag, spreading, length, start, impairments in (
+            (11, 8, 0, 115, Impairments(1770, 0, 3.96, 0.67)),
+            (15, 8, 0, 131, Impairments(1630, 0, 0.79, 0.34)),
+            (12, 8, 0, 124, Impairments(1800, 13e3, 3.03, 0.71)),
+            (16, 8, 0, 131, Impairments(1710, 13e3, 1.52, 0.4)),
+            (35, 8, 0, 123, Impairments(1780, -13e3, 4.76, 0.35)),
+            (27, 8, 0, 127, Impairments(1460, -13e3, 1.61, 0.57)),
+            (22, 2, 0, 388, Impairments(1800, 0, 0.03, 0.43)),
+            (33, 2, 1, 455, Impairments(1610, 0, 0.74, 0.22)),
+            (30, 2, 0, 309, Impairments(1490, 13e3, 1.57, 0.13)),
+            (7, 2, 2, 488, Impairments(1540, 13e3, 1.47, 0.64)),
+            (17, 2, 2, 650, Impairments(1490, -13e3, 1.51, 0.41)),
+            (0, 2, 1, 310, Impairments(1760, -13.5e3, 1.84, 0.41)),
+            (10, 2, 0, 662, Impairments(1330, -13e3, 3.07, 0.33))):
+        plan.add(tag, le(generator, length, tag, spreading), start, impairments)
+    return plan
+
+
 CASES = {
     "basic": case_basic,
     "workload": case_workload,
@@ -288,6 +317,7 @@ CASES = {
     "aligned": case_aligned,
     "reset_core": case_reset_core,
     "backpressure": case_backpressure,
+    "le_strong": case_le_strong,
 }
 
 

@@ -22,11 +22,11 @@ LE_GAP = 150 * 16
 WORKERS = 4
 
 
-def receive(tag, packets, length, noise, seed=1, registers=None):
+def receive(tag, packets, length, noise, seed=1, registers=None, hypotheses=FREQ_HYPOTHESES):
     signal = transmitter.StreamSignal(length)
     for packet, start, impairments in packets:
         signal.add(packet, start, impairments)
-    receiver = Receiver(registers)
+    receiver = Receiver(registers, hypotheses)
     for sample_i, sample_q in signal.samples(noise, seed):
         receiver.process(tag, sample_i, sample_q)
     return receiver
@@ -182,6 +182,31 @@ def test_access_head_not_taken_at_first_repeat():
     receiver = receive(24, [(packet, 150, Impairments(489.6, -800, 2.69, 0.19))], packet.duration + 600,
                        noise=150, seed=87)
     assert decoded(receiver) == [(packet.frame_bytes, 0)]
+
+
+def test_access_head_at_middle_of_flat_peak():
+    # The chips clip, so the preamble peak is flat over several phases. The head is checked at
+    # the middle one, and tracking starts 4 samples after it.
+    packet = transmitter.le_coded_packet(bytes.fromhex("84945F76"), 2, 2)
+    receiver = receive(2, [(packet, 404, Impairments(1200, 0, 5.4615, 0.641))], 404 + packet.duration + 3000,
+                       noise=0)
+    assert decoded(receiver) == [(bytes.fromhex("020484945F76EC942B"), 0)]
+
+
+def test_access_head_tie_near_peak():
+    # The head level equals that of the window before it and is within 1/4 of the peak.
+    packet = transmitter.le_coded_packet(bytes.fromhex("E964625B"), 2, 2)
+    receiver = receive(2, [(packet, 412, Impairments(1800, 13e3, 1.5504, 0.5961))], 412 + packet.duration + 3000,
+                       noise=0)
+    assert decoded(receiver) == [(bytes.fromhex("0204E964625B6EBACA"), 0)]
+
+
+def test_access_head_threshold_at_eight_hypotheses():
+    # The head magnitude stays below le_threshold here, but above 3/4 of it.
+    packet = transmitter.le_coded_packet(b"\x79", 10, 2)
+    receiver = receive(10, [(packet, 404, Impairments(900, 93e3, 2.3245, 0.6039))], 404 + packet.duration + 3000,
+                       noise=0, hypotheses=8)
+    assert decoded(receiver) == [(bytes.fromhex("020179A272BD"), 0)]
 
 
 # LOOP-BACK

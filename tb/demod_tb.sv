@@ -324,6 +324,7 @@ module demod_tb;
         ready_mode = READY_RANDOM;
         ready_percent = 50;
       end
+      "le_strong": case_name = "le_strong";
       "zigbee": begin
         case_name  = "zigbee";
         ready_mode = READY_BURSTS;
