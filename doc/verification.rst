@@ -53,6 +53,11 @@ Runs
      - one transfer a cycle
      - high 50% at random
      - A strong packet followed by a weak one on one stream, and offsets of both signs near the H = 2 range limits, about 50 kHz for 802.15.4 and 25 kHz for LE (R3, P3).
+   * - ``le_strong``
+     - le_strong
+     - one transfer a cycle
+     - always high
+     - Strong LE Coded packets without noise (amplitudes 1,200 to 1,800) on 15 LE streams. Six are empty S=8 PDUs and nine are S=2 PDUs, and five each lie at 0 Hz, near +13 kHz and near -13 kHz. The chips clip, so the preamble peak is flat over several phases. The 0 Hz packets need the access-address head checked at the middle of the flat top, with tracking starting 4 samples after it. The packets near 13 kHz need a head that ties with the window before it to be taken near the peak. All 15 frames must match the model beat for beat, with status 0.
    * - ``zigbee``
      - zigbee
      - one transfer a cycle
@@ -87,11 +92,11 @@ Runs
      - zigbee
      - one transfer a cycle until every cause is set, noise on idle streams before each reset
      - low while the causes are raised, high otherwise
-     - Interrupt causes across four core resets with the fabric running. Release 1.2 only.
+     - Interrupt causes across four core resets with the fabric running.
 
-The IDs in the last column are the findings of the design review (Design review). ``core_reset_causes`` belongs to release 1.2. The testbench of release 1.1 keeps its nine runs, and the revision's testbench is a patched copy of it, built with the revised RTL by ``make eco-sources``. That copy also expects ``ID`` to read 0x444D_0002. One transfer a cycle is allowed by the port, because each stream still returns only every 48 transfers. The streams that a case leaves inactive carry the case's noise. The run's name selects its case and its timing. ``+case``, ``+case_dir`` (a case kept elsewhere), ``+transfers`` (a prefix of the case), ``+seed`` (the random timing), ``+fabric_period_ns`` (the fabric clock), ``+release`` (the transfer count at which ``backpressure`` releases ``frame_tready``) and ``+failures`` override the defaults. A run stops at its first failure unless ``+failures`` allows more, which keeps failing runs short.
+The IDs in the last column are the findings of the design review (Design review). The bench has eleven runs, and every run expects ``ID`` to read 0x444D_0003. One transfer a cycle is allowed by the port, because each stream still returns only every 48 transfers. The streams that a case leaves inactive carry the case's noise. The run's name selects its case and its timing. ``+case``, ``+case_dir`` (a case kept elsewhere), ``+transfers`` (a prefix of the case), ``+seed`` (the random timing), ``+fabric_period_ns`` (the fabric clock), ``+release`` (the transfer count at which ``backpressure`` releases ``frame_tready``) and ``+failures`` override the defaults. A run stops at its first failure unless ``+failures`` allows more, which keeps failing runs short.
 
-Every microsecond of air time is 768 transfers, and an LE Coded header arrives about 380 us into a packet, so the cases are long and the runs are dominated by the design's own evaluation. Every run takes its whole case. Together the nine runs take about 170 s of processor time, well over the 40 s that the sign-off tool suggests, because an LE Coded frame alone lasts at least 350,000 cycles and the RTL simulates at about 30,000 cycles a second.
+Every microsecond of air time is 768 transfers, and an LE Coded header arrives about 380 us into a packet, so the cases are long and the runs are dominated by the design's own evaluation. Every run takes its whole case. Together the eleven runs took 172 s of processor time in the function sign-off of release 1.3 (Release 1.3 below), well over the 40 s that the sign-off tool suggests, because an LE Coded frame alone lasts at least 350,000 cycles and the RTL simulates at about 30,000 cycles a second.
 
 Checks on every run
 -------------------
@@ -105,7 +110,7 @@ The frame monitor applies the AXI4-Stream rules to every beat:
 
 The beats of each tid are compared with the case in order, and the interleaving between tids is free. A core reset starts a new epoch. Before a reset each tid must show a prefix of its expected beats, and what is missing may hold only the one frame that was open at the reset. After the last reset the beats must match exactly.
 
-``scan_out`` must stay low in functional mode. The sample port is checked as well. ``sample_tready`` must be low from the first edge of a core reset and high again within 200 core cycles of its release, and it must stay high at every other time. A transfer presented while ``sample_tready`` is low is held until it is taken.
+``scan_out`` must be at a known level in functional mode. The sample port is checked as well. ``sample_tready`` must be low from the first edge of a core reset and high again within 200 core cycles of its release, and it must stay high at every other time. A transfer presented while ``sample_tready`` is low is held until it is taken.
 
 At the end the testbench waits for the output to drain and for the counter snapshot to settle (120 fabric cycles), then reads the counters:
 
@@ -141,7 +146,7 @@ In ``errors`` a bad tag is injected, ``IRQ_STATUS`` must show its cause while ``
 Causes across a core reset
 --------------------------
 
-In release 1.2 the snapshot that shows the counters back at zero after a core reset sets no interrupt cause (Dittany-DEMOD interface, Interrupt causes). ``core_reset_causes`` checks this on the ``zigbee`` case in these steps:
+From release 1.2 the snapshot that shows the counters back at zero after a core reset sets no interrupt cause (Dittany-DEMOD interface, Interrupt causes). ``core_reset_causes`` checks this on the ``zigbee`` case in these steps:
 
 1. Every cause is enabled. ``frame_tready`` is held low so that the output FIFO fills and frames abort, one tag error and one revisit are injected, and the case runs until ``IRQ_STATUS`` reads 0xF. The four counters must then read nonzero and ``irq`` must be high.
 2. ``IRQ_STATUS`` is cleared, and it and ``irq`` must read zero.
@@ -151,7 +156,7 @@ In release 1.2 the snapshot that shows the counters back at zero after a core re
 
 Beats are judged by the stream rules only, and the run ends after step 5 without the counter checks at the end of the other runs.
 
-The run was first made to fail on the frozen RTL. ``make eco-sources ECO_RTL=frozen`` applies the testbench patch alone, and then::
+For release 1.2 the run was first made to fail on the frozen RTL, the RTL of release 1.1. ``make eco-sources ECO_RTL=frozen`` applied the testbench patch alone, and then::
 
     signoff run signoff/demod_r12.toml --only design,bench -j 4 --out build/signoff_r12_frozen
 
@@ -161,7 +166,22 @@ ended in SIGNOFF FAIL after 52 s. ``core_reset_causes`` failed at step 4::
     BENCH FAIL IRQ_STATUS after the core reset read 0000000f, expected 00000000 (mask 0000000f)
     BENCH FAIL irq rose 54 fabric cycles after the first core reset began
 
-The other nine runs failed only on ``ID`` (``register 000 after reset read 444d0001, expected 444d0002``), as they must on the frozen RTL.
+The other nine runs failed only on ``ID`` (``register 000 after reset read 444d0001, expected 444d0002``), as they had to on the frozen RTL.
+
+Acquisition of strong LE signals
+--------------------------------
+
+Strong LE Coded packets clip the chips, so the preamble match is flat over two or more updates, and the access-address head can only tie with the window 8 symbols before it (Dittany-DEMOD specification, LE_PREAMBLE and Entering LE_TRACK). ``le_strong`` checks these rules on the 15 packets of its case. Three tests of the model check them on single packets:
+
+- ``test_access_head_at_middle_of_flat_peak`` decodes a 4-byte S=2 packet at 0 Hz, whose head is found only at the middle of the flat top, with tracking starting 4 samples after it.
+- ``test_access_head_tie_near_peak`` decodes a 4-byte S=2 packet near +13 kHz, whose head ties with the window before it near the peak.
+- ``test_access_head_threshold_at_eight_hypotheses`` decodes a 1-byte S=2 packet at 93 kHz with eight frequency hypotheses. Its head magnitude lies below ``le_threshold`` but above three quarters of it. All cases run at H = 2, so only this test reaches the head threshold at H = 8.
+
+The run was first made to fail on the previous RTL (commit c751deb). It stopped at its first mismatch::
+
+    BENCH FAIL epoch 0 tid 22 beat 0 is 16 1 0 00 0016021c0004b0a6, expected 16 1 0 00 0016021c0004b3d6
+
+With ``+failures=1000`` the run went on to the end. Tags 2, 22 and 33 opened a frame with a header 816 transfers (17 stream samples) early, followed by wrong payload beats and no closing beat. The other 12 tags gave no beats, and ``FRAMES`` read 0. The model of that commit failed the three tests, each with no frame decoded (``assert [] == [(..., 0)]``). With the current model the model self-test gives 60 passed.
 
 Backpressure
 ------------
@@ -176,7 +196,7 @@ The ``workload`` run prints ``FIGURE sample_msps N``, the transfers accepted ove
 Mutants
 -------
 
-The sign-off mutant check runs the nine runs on every drawn mutant of the RTL. It must catch 26 of the 30 mutants drawn over all modules and 14 of the 20 drawn in control logic.
+The sign-off mutant check runs every bench run on every drawn mutant of the RTL. It must catch 26 of the 30 mutants drawn over all modules and 14 of the 20 drawn in control logic.
 
 The carry-save products of the front end brought one new survivor, mutant 11 of the draw over all modules. It holds bit 3 of ``first[22:0] & second[22:0]`` in ``compress`` at 0, in the compressor that adds partial-product rows 0, 1 and 2 of the sine product of yQ (``sine_carry_q``). We traced its effect with a copy of the reference model, kept outside the repository, whose front end adds the carry-save rows bit by bit with and without the stuck bit:
 
@@ -282,7 +302,7 @@ The old cases were given with ``+case_dir``, from their committed files. Neither
      - 7.01, 7.25, 7.21
      - 6.90, 7.15, 7.70
 
-With no mutant on, ``signoff run signoff/demod.toml --only lock,design,bench -j 3`` ends in SIGNOFF PARTIAL with the bench check passed (13 of 13 items). Its nine runs took 81 s of processor time, against 112 s for the same command on the old cases earlier in the session. The difference comes from the load on the machine, as the side-by-side times show.
+With no mutant on, ``signoff run signoff/demod.toml --only lock,design,bench -j 3`` ended in SIGNOFF PARTIAL with the bench check passed (13 of 13 items). Its nine runs took 81 s of processor time, against 112 s for the same command on the old cases earlier in the session. The difference comes from the load on the machine, as the side-by-side times show.
 
 The whole check was then repeated on the new cases::
 
@@ -305,11 +325,11 @@ In that command the nine runs with no mutant on took 88.6 s of processor time, o
 Gate-level simulation
 ---------------------
 
-The sign-off tool repeats the nine runs on the synthesized netlist and on the final netlist, each from three random starts (seeds 1 to 3) and from all ones, which makes 72 runs in all. A random start fills registers, memories and the testbench's uninitialised variables. The tool flattens each netlist with Yosys, simulates every cell from its Liberty function with no delay and the macros from the models in ``tb/models``, and compiles the testbench around it with Verilator 5.046. Every run is single-threaded.
+The sign-off tool repeats the bench runs on the synthesized netlist and on the final netlist, each from three random starts (seeds 1 to 3) and from all ones, which makes 88 runs in all with the eleven bench runs. A random start fills registers, memories and the testbench's uninitialised variables. The tool flattens each netlist with Yosys, simulates every cell from its Liberty function with no delay and the macros from the models in ``tb/models``, and compiles the testbench around it with Verilator 5.046. Every run is single-threaded.
 
 The tool stops a run after 20 minutes, multiplied by the configuration's patience of 4, which gives each run 80 minutes. The check as a whole has no limit, but once a run has timed out, the runs not yet started fail without running. Flattening, Verilator and the C++ compile have 60 minutes each, also multiplied by 4.
 
-We timed the runs on the synthesized netlist of the commit 8f2fab0 RTL (81,277 cells), rerunning each from the command that the tool writes beside its log. The RTL times come from the bench check's own binary, run by hand in the same session. Times are processor seconds, and the machine was shared with other jobs throughout.
+We timed the nine runs of release 1.1 on the synthesized netlist of the commit 8f2fab0 RTL (81,277 cells), rerunning each from the command that the tool writes beside its log. The RTL times come from the bench check's own binary, run by hand in the same session. Times are processor seconds, and the machine was shared with other jobs throughout.
 
 .. list-table::
    :header-rows: 1
@@ -372,7 +392,7 @@ We timed the runs on the synthesized netlist of the commit 8f2fab0 RTL (81,277 c
 
 All 36 runs on the synthesized netlist pass, and the four starts of each run lie within 5% of one another. The netlist simulates at about 5,500 core cycles a second. Building the testbench around it took about 5 minutes (flattening 69 s, Verilator 80 s and the C++ compile 152 s with two jobs).
 
-There is no final netlist yet. To estimate it we built the testbench on the detailed-placement database of the same netlist, which has scan flops, stitched chains and 79,801 cells besides the ten macros. Run side by side with the synthesized netlist, ``workload`` from seed 1 took 190.2 s there against 106.1 s. We therefore take the final netlist at 1.8 times the synthesized one, before the clock tree and hold buffers add to it.
+There was no final netlist then. To estimate it we built the testbench on the detailed-placement database of the same netlist, which has scan flops, stitched chains and 79,801 cells besides the ten macros. Run side by side with the synthesized netlist, ``workload`` from seed 1 took 190.2 s there against 106.1 s. We therefore take the final netlist at 1.8 times the synthesized one, before the clock tree and hold buffers add to it.
 
 .. list-table::
    :header-rows: 1
@@ -393,14 +413,14 @@ There is no final netlist yet. To estimate it we built the testbench on the deta
      - 72
      - about 1.5 hours of wall time, with a core for each job
 
-The longest run is ``le_coding``, at 197 s on the synthesized netlist and about 350 s expected on the final one. That is under a tenth of its 80 minutes. No run is near its time-out, and every case keeps its length. The cases carry little spare traffic in any event. According to the model, each case ends between 92 and 492 samples after its last beat, and cutting them all to 100 samples would save about 1% of the bench's cycles.
+The longest run is ``le_coding``, at 197 s on the synthesized netlist and about 350 s expected on the final one. That is under a tenth of its 80 minutes. No run is near its time-out, and every case keeps its length. The cases carry little spare traffic in any event. According to the model, each case of that time ended between 92 and 492 samples after its last beat, and cutting them all to 100 samples would have saved about 1% of the bench's cycles.
 
 On the placed database every run first failed 21 ns in, at the first cycle that the testbench checks, because the stitched chains drive ``scan_out`` from the last flop of each chain while the testbench then required it to stay low in functional mode. With that failure let through (``+failures``), ``workload`` ran to the end with the expected 42 frames and 768 MS/s. The testbench now requires only a known level on ``scan_out`` in functional mode, as the interface note allows.
 
 Release 1.2
 -----------
 
-The revised RTL was checked with the ten runs by::
+The revision flow of release 1.2 (``eco/``) is no longer part of the build, and its commands here and under Causes across a core reset run at commit b098068. The revised RTL was checked with the ten runs by::
 
     make eco-sources
     signoff run signoff/demod_r12.toml --only lock,design,bench,coverage,mutants -j 4 --out build/signoff_r12_function
@@ -423,11 +443,11 @@ The command ended in SIGNOFF PARTIAL after about 13 minutes, with every check th
    * - Mutants in control logic
      - 20 of 20 caught
 
-``core_reset_causes`` took 11.2 s of processor time and printed ``causes after the core reset: IRQ_STATUS 0000000f after 244653 samples`` before its pass. Gate-level simulation, equivalence and the layout and timing checks of release 1.2 were not part of this command. They ran in the sign-off of run 019 (run record 019). There the gate-level simulation passed 20 of 20 items, with the ten runs, ``core_reset_causes`` among them, on the synthesized netlist of the revised RTL and on the revised layout's final netlist. Our own four-state check reads ``ID`` too, and takes the revision's patched testbench package for it.
+``core_reset_causes`` took 11.2 s of processor time and printed ``causes after the core reset: IRQ_STATUS 0000000f after 244653 samples`` before its pass. Gate-level simulation, equivalence and the layout and timing checks of release 1.2 were not part of this command. They ran in the sign-off of run 019 (run record 019). There the gate-level simulation passed 20 of 20 items, with the ten runs, ``core_reset_causes`` among them, on the synthesized netlist of the revised RTL and on the revised layout's final netlist. Our own four-state check read ``ID`` too, and took the revision's patched testbench package for it.
 
-Two of the drawn mutants lie in ``demod_registers.sv``. Mutant 10 is in the ``SCALING`` write and mutant 99 in the reset of ``irq``, and ``fabric_reset`` catches both. No mutant was drawn in the new condition of the cause bits, so the mutant draw did not reach it, and the failure on the frozen RTL above stands for it. The frozen RTL lacks the nonzero term of all four causes at once. The run requires all four counts to be nonzero before the resets and compares all four bits of ``IRQ_STATUS`` after them. We also took out each nonzero term alone, in four copies of the revised ``demod_registers.sv`` in a scratch checkout, and ran ``core_reset_causes`` on each through ``signoff run ... --only design,bench`` with a copy of ``designs/demod_r12.json`` that lists that run only (the copies are not committed). Each copy failed with only its own cause set after the core reset (``IRQ_STATUS`` read 00000001, 00000002, 00000004 and 00000008) and ``irq rose 54 fabric cycles after the first core reset began``, after 252 us of simulated time. The unchanged revised RTL passed the same way. Mutant 19, in the load of the status crossing, is listed as caught by ``core_reset_causes``.
+Two of the drawn mutants lie in ``demod_registers.sv``. Mutant 10 is in the ``SCALING`` write and mutant 99 in the reset of ``irq``, and ``fabric_reset`` catches both. No mutant was drawn in the new condition of the cause bits, so the mutant draw did not reach it, and the failure on the frozen RTL above stands for it. The frozen RTL lacks the nonzero term of all four causes at once. The run requires all four counts to be nonzero before the resets and compares all four bits of ``IRQ_STATUS`` after them. We also took out each nonzero term alone, in four copies of the revised ``demod_registers.sv`` in a scratch checkout, and ran ``core_reset_causes`` on each through ``signoff run ... --only design,bench`` with a copy of ``designs/demod_r12.json`` that lists that run only (the copies are not committed). Each copy failed with only its own cause set after the core reset (``IRQ_STATUS`` read 00000001, 00000002, 00000004 and 00000008) and ``irq rose 54 fabric cycles after the first core reset began``, after 252 us of simulated time. The unchanged revised RTL passed the same way. Mutant 19, in the load of the status crossing, was listed as caught by ``core_reset_causes``.
 
-The bench keeps the beats of each epoch and tid in ``expected_beats [EPOCHS][TIDS][$]`` and ``observed_beats``. ``core_reset_causes`` needs five epochs, and the revision's testbench patch sets ``EPOCHS`` to 8 rather than 5. With 5 the runs failed on beats that the bench itself had mixed up. The cause is in Verilator 5.046, which the bench runs on. Where an ``int`` index of an unpacked array of queues is not narrowed to the array's range, Verilator writes through one temporary queue shared by every element: ``push_back`` goes to that temporary, and the whole temporary is then copied into the indexed element. Each element then holds every beat pushed so far. The generated C++ of this module shows it (``__Vlvbound`` temporary), and its runs count errors for ``E`` = 3 and 5 and none for 1, 2, 4 and 8::
+The bench keeps the beats of each epoch and tid in ``expected_beats [EPOCHS][TIDS][$]`` and ``observed_beats``. ``core_reset_causes`` needs five epochs, and the testbench sets ``EPOCHS`` to 8 rather than 5, as the testbench patch of release 1.2 did. With 5 the runs failed on beats that the bench itself had mixed up. The cause is in Verilator 5.046, which the bench runs on. Where an ``int`` index of an unpacked array of queues is not narrowed to the array's range, Verilator writes through one temporary queue shared by every element: ``push_back`` goes to that temporary, and the whole temporary is then copied into the indexed element. Each element then holds every beat pushed so far. The generated C++ of this module shows it (``__Vlvbound`` temporary), and its runs count errors for ``E`` = 3 and 5 and none for 1, 2, 4 and 8::
 
     module queue_array;
       localparam int E = 5;
@@ -446,7 +466,38 @@ The bench keeps the beats of each epoch and tid in ``expected_beats [EPOCHS][TID
       end
     endmodule
 
-A two-dimensional array of the bench's beat type with 64 tids failed with 1, 3, 5, 6 and 7 epochs and passed with 2, 4, 8 and 16; with 4 epochs it failed with 48 and 63 tids. The bench's two arrays have 4 (release 1.1) or 8 (release 1.2) epochs and 64 tids, the sizes that passed. Icarus Verilog does not accept such an array at all. No other array of queues is indexed in the bench.
+A two-dimensional array of the bench's beat type with 64 tids failed with 1, 3, 5, 6 and 7 epochs and passed with 2, 4, 8 and 16; with 4 epochs it failed with 48 and 63 tids. The bench's two arrays have 8 epochs and 64 tids, a size that passed. Icarus Verilog does not accept such an array at all. No other array of queues is indexed in the bench.
+
+Release 1.3
+-----------
+
+The RTL of release 1.3 was checked with the eleven runs by a function sign-off on the current sources::
+
+    signoff run signoff/demod.toml -j 6 --only lock,design,bench,coverage,mutants --out build/signoff_function1
+
+The command ended in SIGNOFF PARTIAL after about 15 minutes, with every check that it ran passed:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check
+     - Result
+   * - Lock
+     - pass
+   * - Design
+     - 14 of 14 items passed
+   * - Bench
+     - 15 of 15 items passed, 11 of 11 runs BENCH PASS, 172 s of RTL simulation, 768 MS/s
+   * - Coverage
+     - 99.34% of lines (1,959 of 1,972), 98.17% of branches (750 of 764)
+   * - Mutants over all modules
+     - 30 of 30 caught, 1 more proved equivalent (mutant 8)
+   * - Mutants in control logic
+     - 20 of 20 caught
+
+``le_strong`` took 19.6 s of processor time and ended with 15 frames, 0 aborts and 564,480 samples in its counters. ``core_reset_causes`` took 13.3 s. Two drawn mutants lie in the new lines of the LE acquisition. Mutant 5 holds part of the condition that widens the flat top at 1, and ``strong_weak`` catches it. Mutant 97 changes the mode that the ``LE_PREAMBLE`` update tests for, and ``fabric_reset`` catches it. This draw numbers the three mutants in control logic that the Mutants section calls 100, 101 and 108 as 101, 102 and 109. ``backpressure`` catches 101, and ``le_coding`` catches 102 and 109.
+
+Gate-level simulation, equivalence and the layout and timing checks of release 1.3 were not part of this command. They belong to the release's whole sign-off run (run record 021), which this note does not yet cover.
 
 What is not checked
 -------------------
@@ -459,7 +510,7 @@ What is not checked
 - Scan, which has its own shift simulation.
 - Other low carries of the front end's carry-save trees. The timing edge holds one sample on the carry of mutant 11, and the rest of the tree is reached only by the cases' ordinary samples.
 - Runs shortened with ``+transfers`` compare a prefix of each tid and take the counters from the observed beats and the schedule.
-- The cycle in which the header of tag 16 and the payload beat of tag 40 reach the FIFO in ``backpressure``. No port shows whether the two were written in one cycle, so a change to the latency of either path moves them apart without a failure. Only mutant 100 shows it.
+- The cycle in which the header of tag 16 and the payload beat of tag 40 reach the FIFO in ``backpressure``. No port shows whether the two were written in one cycle, so a change to the latency of either path moves them apart without a failure. Only the mutant in the write of output FIFO entry 6 shows it (mutant 100 in the Mutants section, 101 in the draw of release 1.3).
 - ``frame_tlast``, ``frame_tkeep``, ``frame_tid`` and ``frame_tuser`` have no reset, so the four-state run (``make four-state``) judges them only while ``frame_tvalid`` is high. Its idle inputs never raise ``frame_tvalid``, so it does not judge them at all.
 - The limits of the cause rule of release 1.2 (Dittany-DEMOD interface, Interrupt causes). No run places any of these cases:
 
