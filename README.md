@@ -14,6 +14,8 @@ The picture is the routed layout of run 013 (signal and clock wires, without fil
 | 1.1 | f28a914 | 32d3416 / 0c7492c | 1.0 with decaps, spare cells and ECO route | run 013: SIGNOFF PASS, 29 passed, own checks 11 of 11 | SIGNOFF PASS, 29 passed, record 16 of 16 |
 | 1.0 | 627213a | 02bbdae / 0c7492c | none | run 011: SIGNOFF PASS, 29 passed, own checks 11 of 11 | SIGNOFF PASS, 29 passed, record 16 of 16 |
 
+Release 1.3 changes the LE acquisition (specification, `LE_PREAMBLE` and Entering `LE_TRACK`; run record 021) and carries release 1.2's interrupt-cause rule in the RTL, so it is laid out again from the RTL. Its layout and sign-off are not yet recorded here, so the targets below are still release 1.2's. The scripts, patches and sign-off configuration of release 1.2's metal-only revision (`eco/`, `signoff/demod_r12.toml`, `designs/demod_r12.json`, `scripts/check_views_equal.py`, `scripts/layer_diff.py`, `scripts/wire_diff.py`) stay in the tree as its record, outside the build and CI, and run at commit b098068.
+
 `signoff run --record` writes `runs/signoff.csv` from each release's database. The hand-off views are not committed. Release 1.0 is rebuilt by `make gds views NUM_CORES=14` at 627213a, but its sign-off configuration predates the outline goals of the current lock, so `signoff lock`, and with it `make signoff`, fails there.
 
 ## Targets
@@ -55,7 +57,9 @@ None of these is a sign-off check.
 
 - `FREQ_HYPOTHESES` is 2, so acquisition falls short of both standards (run 001; specification, Block sums and hypotheses).
 - The synthesized size is well above the planned 50,000 cells (run 013).
-- The bench takes 118 to 148 s of simulation against the suggested 40 s (runs 019 and 020).
+- The bench takes 172 s of simulation for its eleven runs against the suggested 40 s (function sign-off of release 1.3's sources).
+- At H = 8 and +/-93 kHz, midway between two bins, 14% of LE S=2 and 7% of S=8 packets are still lost at 9 dB (run record 021). The product runs at H = 2.
+- With access addresses other than the default, LE decode rates are 75% to 97% within +/- 25 kHz, with the previous rules as with release 1.3's (run record 021). Decode rates are specified for the default address only.
 - Dynamic drop is not judged (integration note, Decoupling).
 - The SRAMs have typical views only, so their timing, power and IR drop are estimates (integration note, SRAM views).
 - A real ECO repair reroutes the whole block, about an hour on 14 threads (run 015), and can stop with DRT-1231 on untouched pins several times (run 019). The route that keeps untouched wires left a marker on the revision (run 018). So every ECO route changes M1 to M7 and V1 to V6.
@@ -73,15 +77,14 @@ The project needs the tools of the `chip` machine: OpenROAD and OpenROAD-flow-sc
 
 | Command | What it does |
 |---|---|
-| `make ci` | the CI test (`.ci/run`): model tests, `signoff --only lock,design,bench,coverage,mutants` for the base and for release 1.2's patched sources, the flow to scan stitch, `signoff --early`, floorplan and scan checks; from a clean clone of eadf791 with an empty HOME, `.ci/run` passed 11 of 11 steps in 21 minutes beside a sign-off run |
+| `make ci` | the CI test (`.ci/run`): model tests, `signoff --only lock,design,bench,coverage,mutants`, the flow to scan stitch, `signoff --early`, floorplan and scan checks |
 | `make cases`, `make model-test` | `tests/cases/` from the model, the model's pytest suite |
+| `python3 model/offset_rates.py` | decode rates against carrier offset (specification, Usable offset range; run record 021) |
 | `make bench` | `signoff --only lock,design,bench` |
 | `make synth floorplan scan_swap pdn place scan_stitch detail_place cts global_route detail_route eco finish gds` | the flow stages, each saving its database in `build/demod/` |
 | `ECO=0`, `ECO_HOLD_MARGIN=9`, `ECO_ROUTE=kept` or `all` | ECO with swaps only, with a hold repair to 9 ps at FF, with a route that keeps every untouched wire, or with every signal wire routed again from the guides (the default `full` turns to `all` after a second stop on DRT-1231) |
 | `make views`, `make check_views` | the hand-off views from `final.odb` (integration note), the LEF and Liberty held to the layout and flat timing |
-| `make signoff` | release 1.2: the base (release 1.1's layout), the revision on it (`eco/`), both sets of views, `signoff run signoff/demod_r12.toml` in both modes, then our own checks, with the revision's views and layers compared to the base's |
-| `make signoff-base` | the base alone: its views, `signoff run signoff/demod.toml`, then our own checks |
-| `make eco-sources`, `make r12-synth r12-eco r12-finish r12-gds r12-views` | the patched copy of the RTL and testbench in `build/eco/src` (`ECO_RTL=frozen` applies the testbench patch alone), then the revision's stages in `build/r12/` (`R12_ROUTE=all` by default, or `full` or `kept`); `make wire-diff` counts the nets whose wiring differs from the base's, layer by layer |
+| `make signoff` | the flow to GDS, the views, `signoff run signoff/demod.toml` in both modes, then our own checks |
 | `make check_floorplan`, `make check_scan` | the placed design against the floorplan and scan targets |
 | `make scan-shift four-state context-loop m7-tracks slvt-share port-skew chain-balance utilization` | our own checks on the final netlist and layout |
 | `make spare-report`, `make pictures` | the spare-cell clusters, the two pictures |
