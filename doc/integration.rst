@@ -406,7 +406,7 @@ A metal-only change connects a spare by cutting its input from the tie net and r
 Revision 1.2
 ~~~~~~~~~~~~
 
-Release 1.2 (commit b098068, with the same sources as b69f110) is the first change carried by the spares. ``eco/revision.tcl`` takes 68 gates and one buffer from 11 clusters in the two southern rows of clusters, nearest the configuration unit, and no flop. In the clean builds of runs 019 and 020 it used these cells, the same ones as on the base of run 016:
+Release 1.2 (commit b098068, with the same sources as b69f110) is the first change carried by the spares. Release 1.3 is laid out again from the RTL, which now holds this change, so its spares are all free. The revision's scripts stay in ``eco/`` as the record of release 1.2 and run at b098068. ``eco/revision.tcl`` takes 68 gates and one buffer from 11 clusters in the two southern rows of clusters, nearest the configuration unit, and no flop. In the clean builds of runs 019 and 020 it used these cells, the same ones as on the base of run 016:
 
 .. list-table::
    :header-rows: 1
