@@ -497,7 +497,7 @@ The command ended in SIGNOFF PARTIAL after about 15 minutes, with every check th
 
 ``le_strong`` took 19.6 s of processor time and ended with 15 frames, 0 aborts and 564,480 samples in its counters. ``core_reset_causes`` took 13.3 s. Two drawn mutants lie in the new lines of the LE acquisition. Mutant 5 holds part of the condition that widens the flat top at 1, and ``strong_weak`` catches it. Mutant 97 changes the mode that the ``LE_PREAMBLE`` update tests for, and ``fabric_reset`` catches it. This draw numbers the three mutants in control logic that the Mutants section calls 100, 101 and 108 as 101, 102 and 109. ``backpressure`` catches 101, and ``le_coding`` catches 102 and 109.
 
-Gate-level simulation, equivalence and the layout and timing checks of release 1.3 were not part of this command. They belong to the release's whole sign-off run (run record 021), which this note does not yet cover.
+Gate-level simulation, equivalence and the layout and timing checks of release 1.3 were not part of this command. They ran in the whole sign-off of run 021 (run record 021), which gave SIGNOFF PASS. There the eleven runs passed from all four starts on the synthesized netlist and on the final netlist (88 runs), the bench and coverage gave the figures above, and the 30 and 20 mutants were caught again.
 
 What is not checked
 -------------------

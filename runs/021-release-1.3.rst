@@ -82,3 +82,107 @@ Every offset from 5 to 20 kHz decodes 100% in both formats with the new rules. 8
 At H = 8 and +/-93 kHz 14% of S=2 packets are still lost at 9 dB. In a replay of the correlator outputs of 150 packets there, the locked phase lay about 4 samples early or late of the head's end, in two groups, against mostly within 2 samples at 80 and 105 kHz. We think each of the two neighbouring bins shifts the best timing its own way, but have not shown it, and we have not mended it. The product runs at H = 2.
 
 With random access addresses (40 packets a point, 0 to 25 kHz) both the previous and the new rules decode 75% to 97%, well below the default address. Decode rates are specified for the default access address only.
+
+Layout
+------
+
+A fresh clone of 75c12e5 at ``/work/rel13``, beside the locked copy, with ``build`` linked to an empty folder under ``/var/cache``, ran ``make signoff NUM_CORES=14`` from 15:24. The flow is release 1.1's (run 016's), so the layout differs from release 1.1's through the RTL and through the clock tree stage's tie order (Notes across runs). During synthesis, placement and clock tree, the decode-rate measurements above (8 processes), a function sign-off of the same sources (6 jobs, 15:32 to 15:46) and ``.ci/run`` of a second clone (15:47 to 16:02) shared the processor with it.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Stage
+     - Ended
+   * - Synthesis (77,478 cells in Yosys' count, 77,468 in the sign-off's)
+     - 15:32:50
+   * - Floorplan, scan swap, supply grid
+     - 15:35:02
+   * - Global placement, scan stitch (10 chains of 16,168 flops, 5 lockup latches), detailed placement with 32 spare clusters of 27 cells
+     - 15:52:04
+   * - Clock tree (``Mirrored 29467 instances``)
+     - 15:57:39
+   * - Global route with 18,444 decaps (150 pF) and 1,649 hold buffers
+     - 16:18:54
+   * - Detailed route: 7 passes (21,452, 2,275, 1,293, 28, 17, 17, 0 markers), 1 h 51 min, 37.5 GB at most
+     - 18:10:45
+   * - ECO (361 cells given their RVT twin for hold, 2 endpoints left under 8 ps; setup +17.1 ps, hold +6.7 ps, nothing missed, so no repair and no second route), finish, GDS
+     - 18:17:03
+
+The router's last pass was a stubborn-tiles pass, which took 17 minutes for the last 17 markers. The views followed.
+
+Sign-off
+--------
+
+The first sign-off of this database failed two checks, and we stopped it at 18:45 with ``gatesim``, ``drc``, ``ir`` and ``mutants`` still running::
+
+    FAIL  crossings    4 of 6 items passed, 256 s
+            fail unlisted/func: 2 crossings with no [[crossing]] entry: u_config.u_registers.previous_revisit_errors[5] (fabric_clk) to scan_out[2] (core_clk), u_config.u_status_crossing.snapshot[35] (fabric_clk) to scan_out[3] (core_clk)
+    FAIL  slack        33 of 36 items passed, 423 s
+            fail output_hold/shift/SS: -0.054954 ns (at least 0), u_config.u_config_crossing.held_settings[62]$_DFFE_PP_/QN to scan_out[1]
+
+The shift-mode SDC gives each scan port the clock of the flop at its chain's end, and the crossing list names the fabric flops that end a chain. Both named the previous layout's chain ends. In this layout chains 1, 2, 3 and 5 end on fabric_clk flops (``held_settings[62]``, ``previous_revisit_errors[5]``, ``snapshot[35]``, ``held_settings[31]``) and chain 4 starts on ``register_address[6]``, read from the final database by walking each chain from its ``scan_in`` port. Commit 29d0aca sets both lists to these flops. ``signoff run --only crossings,slack`` on the same database then passed, and the shift SDC is no input of any flow stage, so only its view was rebuilt.
+
+``make signoff NUM_CORES=14 SIGNOFF_ARGS=--record`` at 29d0aca in the same clone, 18:47 to 19:24 (36 min 51 s, 13.0 GB at most), rebuilt the shift SDC's view and nothing else and gave::
+
+    signoff: SIGNOFF PASS demod: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+    signoff: scan_shift passed (305 s): scan_shift: PASS 10 chains, 1616..1617 flops, 3450 shift cycles (304 s)
+    signoff: four_state passed (52 s): four_state: PASS no judged output unknown after reset; 615 core and 246 fabric edges, sample_tready rose 130 cycles after the core reset release (51 s)
+    signoff: context_loop passed (63 s): context_loop: PASS context loop at most 23 cycles (bound 47) over 480 accepted samples (63 s)
+    signoff: m7_tracks passed (7 s): m7_tracks: PASS 0 shapes on 1196 reserved tracks
+    signoff: slvt_share passed (5 s): slvt_share: PASS 4.51% of 85888 logic cells are SLVT (limit 25%)
+    signoff: port_skew passed (48 s): port_skew: PASS skew in ps sample 14.1, frame 9.5, ahb 5.6, each register within its limit of the mean (slow corner)
+    signoff: port_skew_fast passed (35 s): port_skew: PASS skew in ps sample 10.0, frame 8.0, ahb 4.3, each register within its limit of the mean (fast corner)
+    signoff: chain_balance passed (5 s): SCAN CHECK PASSED
+    signoff: utilization passed (6 s): FLOORPLAN CHECK PASSED
+    signoff: views_lef passed (3 s): LEF CHECK PASSED
+    signoff: views_liberty passed (95 s): LIBERTY CHECK PASSED at corner ff
+    signoff: 0 own checks failed outside signoff/pending
+
+The record went into ``runs/signoff.csv`` (commit 1998fdf), replacing release 1.1's ``demod`` rows. Gate-level simulation passed all eleven runs from four starts on the synthesized and the final netlist (88 runs), and the RTL match and the equivalence proved every output, register and macro input.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Release 1.2 (run 020)
+     - Release 1.3 (run 021)
+   * - Setup at SS / TT / FF
+     - +22.5 / +139.7 / +197.3 ps
+     - +19.4 / +128.7 / +185.4 ps
+   * - Hold at SS / TT / FF
+     - +21.8 / +12.6 / +6.2 ps
+     - +20.0 / +11.5 / +6.7 ps
+   * - Setup in shift mode at SS
+     - +4.55 ns
+     - +4.59 ns
+   * - Static drop on VDD / VSS
+     - 1.14% / 1.09% (run 013)
+     - 1.14% / 1.09%
+   * - Power at the workload
+     - 112.5 mW
+     - 112.6 mW
+   * - Cells after synthesis / placed
+     - 77,186 / 85,513
+     - 77,468 / 85,888
+   * - SLVT share
+     - 5.27%
+     - 4.51%
+   * - Wire / vias
+     - 455,314 um / 827,342
+     - 452,746 um / 829,679 (vias after detailed route)
+   * - Decaps
+     - 18,551 (run 013)
+     - 18,444
+   * - Router time and markers
+     - base 1 h 26 min, revision 1 h 16 min, 0
+     - 1 h 51 min, 0
+
+The worst setup path at SS runs from ``frame_tready`` to ``u_output_fifo.frame_tdata[55]``, and the worst hold at FF from ``u_traceback.survivor_b_data[11]`` to ``u_traceback.g_le_slot[14].survivor_data[11]``. The SRAM views are typical only, so the timing through them, power and drop are estimates.
+
+Not done or not checked
+-----------------------
+
+- The clock tree stage's tie order still varies between runs (Notes across runs), so another clean build of this commit can give other figures. It was left as it is in this release.
+- The core_clk tree skew was not read in this run. The sign-off's clock checks (tree, slew, port-register skew) passed.
+- The shift SDC and the crossing list name the chain ends by hand and must be set again after every new scan stitch.
+- The integration note's figures from earlier runs (power split, spare-cluster table, IR drop map) were not measured again on this layout.
