@@ -263,7 +263,7 @@ Spare cells are placed for later changes in the metal layers only. They stand in
    * - ``TIELOx1``, each holding up to 13 spare inputs low
      - 4
 
-Every input is tied low and every output is open. The gates and ties are ``dont_touch``, and so are the tie nets. The flops take ``core_clk`` from the tree, with D, SI and SE tied low, and are on no scan chain. Their instance names start with ``spare_c`` and the cluster number. The clusters are created after global placement and legalised with the rest, so a cluster spreads over a few rows. Release 1.2 uses 68 of the gates and one buffer (Revision 1.2 below). The table below gives each cluster's extent in the final database of run 013, as ``make spare-report`` prints it (32 clusters, 864 cells, 1.0% of the block's cells).
+Every input is tied low and every output is open. The gates and ties are ``dont_touch``, and so are the tie nets. The flops take ``core_clk`` from the tree, with D, SI and SE tied low, and are on no scan chain. Their instance names start with ``spare_c`` and the cluster number. The clusters are created after global placement and legalised with the rest, so a cluster spreads over a few rows. Release 1.2 used 68 of the gates and one buffer (Revision 1.2 below), and release 1.3 uses none. The table below gives each cluster's extent in the final database of run 013, as ``make spare-report`` prints it (32 clusters, 864 cells, 1.0% of the block's cells).
 
 .. list-table::
    :header-rows: 1
