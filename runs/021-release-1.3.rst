@@ -138,7 +138,7 @@ The shift-mode SDC gives each scan port the clock of the flop at its chain's end
     signoff: views_liberty passed (95 s): LIBERTY CHECK PASSED at corner ff
     signoff: 0 own checks failed outside signoff/pending
 
-The record went into ``runs/signoff.csv`` (commit 1998fdf), replacing release 1.1's ``demod`` rows. Gate-level simulation passed all eleven runs from four starts on the synthesized and the final netlist (88 runs), and the RTL match and the equivalence proved every output, register and macro input.
+The record went into ``runs/signoff.csv`` (commit 1998fdf), replacing release 1.1's ``demod`` rows. With the clone at 1998fdf, ``signoff run signoff/demod.toml --release -j 14 -D build=build/demod --out build/signoff/release``, 19:25 to 19:50, gave ``SIGNOFF PASS demod: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults``, with ``record`` 16 of 16 against the committed figures. ``.ci/run`` from a clean clone of 1998fdf with an empty HOME ran beside it and passed 10 of 10 steps (19:25 to 19:51). Gate-level simulation passed all eleven runs from four starts on the synthesized and the final netlist (88 runs), and the RTL match and the equivalence proved every output, register and macro input.
 
 .. list-table::
    :header-rows: 1

@@ -2,69 +2,70 @@
 
 Dittany-DEMOD is the multichannel Bluetooth LE Coded and IEEE 802.15.4 demodulator of a long-range IoT gateway SoC. It listens on all 40 LE channels and all 16 802.15.4 channels at once: the channelizer sends 48 streams of 12-bit I/Q at 16 MS/s each on one AXI4-Stream, and the block returns decoded, CRC-checked frames on a 64-bit AXI4-Stream, configured over AHB-Lite. It is one flat macro (`demod`) on ASAP7 at a 1.0 GHz core clock, with ten SRAM macros.
 
-![Routed layout of run 013](doc/routed.png)
+![Routed layout of run 021](doc/routed.png)
 
-The picture is the routed layout of run 013 (signal and clock wires, without fill cells or supply grid). The three context macros sit at the north-west, the six window macros along the north centre over the correlator, and the traceback macro at the north-east. Samples enter on the west edge and frames leave on the east edge. The placement coloured by unit is in `doc/placement_units.png` (run 005).
+The picture is the routed layout of run 021, release 1.3 (signal and clock wires, without fill cells or supply grid). The three context macros sit at the north-west, the six window macros along the north centre over the correlator, and the traceback macro at the north-east. Samples enter on the west edge and frames leave on the east edge. The placement coloured by unit is in `doc/placement_units.png` (run 021).
 
 ## Releases
 
 | Release | Commit | Flow / RTL | Base | `make signoff` | `signoff run --release` |
 |---|---|---|---|---|---|
+| 1.3 | 1998fdf | 75c12e5 (shift SDC and crossing list 29d0aca) | none, laid out from the RTL | run 021: SIGNOFF PASS, 28 passed with `--record`, own checks 11 of 11 | SIGNOFF PASS, 29 passed, record 16 of 16 (run 021) |
 | 1.2 | b098068 | b69f110 / 0c7492c with `eco/` | 1.1, metal layers only | run 020, one clean make: SIGNOFF PASS, 29 passed, own checks 13 of 13 (run 019, same sources over three commits: 30 passed) | SIGNOFF PASS, 30 passed, record 16 of 16 (run 020) |
 | 1.1 | f28a914 | 32d3416 / 0c7492c | 1.0 with decaps, spare cells and ECO route | run 013: SIGNOFF PASS, 29 passed, own checks 11 of 11 | SIGNOFF PASS, 29 passed, record 16 of 16 |
 | 1.0 | 627213a | 02bbdae / 0c7492c | none | run 011: SIGNOFF PASS, 29 passed, own checks 11 of 11 | SIGNOFF PASS, 29 passed, record 16 of 16 |
 
-Release 1.3 changes the LE acquisition (specification, `LE_PREAMBLE` and Entering `LE_TRACK`; run record 021) and carries release 1.2's interrupt-cause rule in the RTL, so it is laid out again from the RTL. Its layout and sign-off are not yet recorded here, so the targets below are still release 1.2's. The scripts, patches and sign-off configuration of release 1.2's metal-only revision (`eco/`, `signoff/demod_r12.toml`, `designs/demod_r12.json`, `scripts/check_views_equal.py`, `scripts/layer_diff.py`, `scripts/wire_diff.py`) stay in the tree as its record, outside the build and CI, and run at commit b098068.
+Release 1.3 changes the LE acquisition (specification, `LE_PREAMBLE` and Entering `LE_TRACK`; run record 021) and carries release 1.2's interrupt-cause rule in the RTL (`ID` 0x444D_0003), so it is laid out again from the RTL. Commits after 1998fdf change only documents. The scripts, patches and sign-off configuration of release 1.2's metal-only revision (`eco/`, `signoff/demod_r12.toml`, `designs/demod_r12.json`, `scripts/check_views_equal.py`, `scripts/layer_diff.py`, `scripts/wire_diff.py`) stay in the tree as its record, outside the build and CI, and run at commit b098068.
 
 `signoff run --record` writes `runs/signoff.csv` from each release's database. The hand-off views are not committed. Release 1.0 is rebuilt by `make gds views NUM_CORES=14` at 627213a, but its sign-off configuration predates the outline goals of the current lock, so `signoff lock`, and with it `make signoff`, fails there.
 
 ## Targets
 
-Figures are those of run 020 (release 1.2 at b098068: release 1.1's flow and RTL for the base, the revision of `eco/` on it) unless a row names another run.
+Figures are those of run 021 (release 1.3: `make signoff NUM_CORES=14 SIGNOFF_ARGS=--record` at 29d0aca on the layout built from 75c12e5, whose flow and RTL equal 1998fdf's) unless a row names another run.
 
 | Target | Limit | Measured |
 |---|---|---|
 | Throughput | 768 MS/s | 768 MS/s |
-| Bench | all pass | 14 of 14 items, ten runs |
+| Bench | all pass | 15 of 15 items, eleven runs |
 | Mutants | 85% of 30, 70% of 20 | 30 of 30, 20 of 20 in control logic |
 | Coverage | 90% of lines and branches | 99.3% of lines, 98.2% of branches |
-| Size | about 50,000 cells | 77,007 after synthesis at H = 2 (77,186 for the revised RTL), 85,513 placed |
-| Core clock at SS, 5% OCV, 30 ps | 1.0 GHz | setup +22.5 ps (func), +4.55 ns (shift) |
+| Decode rates at H = 2 | specification, Usable offset range | LE S=2 at least 98% and S=8 at least 99% within +/- 25 kHz at 9 dB, clean packets of amplitude 600 to 1800 included (run record 021, reference model) |
+| Size | about 50,000 cells | 77,468 after synthesis at H = 2, 85,888 placed |
+| Core clock at SS, 5% OCV, 30 ps | 1.0 GHz | setup +19.4 ps (func), +4.59 ns (shift) |
 | Fabric clock, 75 ps | 400 MHz | met |
-| Hold, every mode and corner | met | +6.2 ps at FF |
-| Clocks | tree built, slew, port-register spread | pass, core_clk skew 79.1 ps at SS |
-| Utilization at start | 46% | 46% with scan flops (run 005), 49.7% after routing |
+| Hold, every mode and corner | met | +6.7 ps at FF |
+| Clocks | tree built, slew, port-register spread | pass, 16,247 clock pins, clock slew at most 39.3 ps at TT |
+| Utilization at start | 46% | 46% with scan flops, 50% after routing |
 | Outline | 3:2, long side east-west, fixed at RTL freeze | die 229.608 x 153.090 um, core 225.288 x 148.770 um |
 | Electrical | Liberty's slew, capacitance and fanout | met |
-| Routing | no violation, open or short | 0 markers, 0 opens |
+| Routing | no violation, open or short | 0 markers, 0 opens of 85,391 nets, 452,746 um |
 | DRC | the flow's deck, no rule beyond a stock block's | 0 judged markers |
 | LVS | every pin on its net | pass |
-| Static IR drop (requirement) | 2% per rail | 1.14% on VDD, 1.09% on VSS (run 013) (estimate) |
-| Decoupling | not a sign-off check | 18,551 decaps, 150 pF (run 013, estimate) |
-| Spare cells | not a sign-off check | 864 in 32 clusters, 69 used by release 1.2 |
-| Power | as reported | 112.5 mW at the workload (estimate) |
-| SLVT share | at most 25% | 5.27% |
+| Static IR drop (requirement) | 2% per rail | 1.14% on VDD, 1.09% on VSS (estimate) |
+| Decoupling | not a sign-off check | 18,444 decaps, 150 pF (estimate) |
+| Spare cells | not a sign-off check | 864 in 32 clusters, all free |
+| Power | as reported | 112.6 mW at the workload (estimate) |
+| SLVT share | at most 25% | 4.51% |
 | Scan | ten chains within 5% | 10 chains of 1,616 to 1,617 flops, shift passes |
 | Context loop (requirement 7) | within 48 cycles | at most 23 cycles |
 | M7 reserved tracks (requirement 9) | no shape | 0 shapes on 1,196 tracks |
-| Port-register skew | within the limit of the mean | sample 19.8, frame 15.9, AHB 8.5 ps at SS |
+| Port-register skew | within the limit of the mean | sample 14.1, frame 9.5, AHB 5.6 ps at SS |
 | Equivalence, RTL match, structure, crossings, gate-level simulation | sign-off bars | pass |
-| Metal-only revision (release 1.2) | base layers, ports, pins, pin order, outline and clock tree frozen | pass; 0 cells added, moved, removed or resized, 27,163 nets rerouted, 13 layers changed (M1 to M7, V1 to V6) |
 
 ## Open items
 
 None of these is a sign-off check.
 
 - `FREQ_HYPOTHESES` is 2, so acquisition falls short of both standards (run 001; specification, Block sums and hypotheses).
-- The synthesized size is well above the planned 50,000 cells (run 013).
+- The synthesized size is well above the planned 50,000 cells (run 021).
 - The bench takes 172 s of simulation for its eleven runs against the suggested 40 s (function sign-off of release 1.3's sources).
 - At H = 8 and +/-93 kHz, midway between two bins, 14% of LE S=2 and 7% of S=8 packets are still lost at 9 dB (run record 021). The product runs at H = 2.
 - With access addresses other than the default, LE decode rates are 75% to 97% within +/- 25 kHz, with the previous rules as with release 1.3's (run record 021). Decode rates are specified for the default address only.
 - Dynamic drop is not judged (integration note, Decoupling).
 - The SRAMs have typical views only, so their timing, power and IR drop are estimates (integration note, SRAM views).
-- A real ECO repair reroutes the whole block, about an hour on 14 threads (run 015), and can stop with DRT-1231 on untouched pins several times (run 019). The route that keeps untouched wires left a marker on the revision (run 018). So every ECO route changes M1 to M7 and V1 to V6.
-- Release 1.2 is routed from the guides (`ECO_ROUTE=all`), so 27,163 nets and 13 layers differ from release 1.1's; the routes that keep finished wires stopped on DRT-1231 or left a marker (runs 018 and 019).
-- The clock tree stage's mirroring step breaks ties in an order that varies between runs, so clean builds of one commit on one machine give different bases and figures (runs 016, 019 and 020; Notes across runs). The fix changes the base and waits for a release that rebuilds it.
+- The shift-mode SDC and the sign-off's crossing list name the flops at the ends of the scan chains, which the scan stitch orders by placement. Each new layout must set them again; run 021 failed crossings and shift-mode output hold until they were (run record 021).
+- A real ECO repair reroutes the whole block, about an hour on 14 threads (run 015), and can stop with DRT-1231 on untouched pins several times (run 019). The route that keeps untouched wires left a marker on release 1.2's revision (run 018). So every ECO route changes M1 to M7 and V1 to V6.
+- The clock tree stage's mirroring step breaks ties in an order that varies between runs, so clean builds of one commit on one machine give different layouts and figures (runs 016, 019 and 020; Notes across runs). Release 1.3 was laid out without a fix.
 - Figures differ between machines of one kind (Notes across runs).
 
 ## Tools
@@ -77,7 +78,7 @@ The project needs the tools of the `chip` machine: OpenROAD and OpenROAD-flow-sc
 
 | Command | What it does |
 |---|---|
-| `make ci` | the CI test (`.ci/run`): model tests, `signoff --only lock,design,bench,coverage,mutants`, the flow to scan stitch, `signoff --early`, floorplan and scan checks |
+| `make ci` | the CI test (`.ci/run`): model tests, `signoff --only lock,design,bench,coverage,mutants`, the flow to scan stitch, `signoff --early`, floorplan and scan checks; from a clean clone of 1998fdf with an empty HOME, `.ci/run` passed 10 of 10 steps in 26 minutes beside the release run |
 | `make cases`, `make model-test` | `tests/cases/` from the model, the model's pytest suite |
 | `python3 model/offset_rates.py` | decode rates against carrier offset (specification, Usable offset range; run record 021) |
 | `make bench` | `signoff --only lock,design,bench` |
