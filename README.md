@@ -63,7 +63,7 @@ None of these is a sign-off check.
 - With access addresses other than the default, LE decode rates are 75% to 97% within +/- 25 kHz, with the previous rules as with release 1.3's (run record 021). Decode rates are specified for the default address only.
 - Dynamic drop is not judged (integration note, Decoupling).
 - The SRAMs have typical views only, so their timing, power and IR drop are estimates (integration note, SRAM views).
-- The shift-mode SDC and the sign-off's crossing list name the flops at the ends of the scan chains, which the scan stitch orders by placement. Each new layout must set them again; run 021 failed crossings and shift-mode output hold until they were (run record 021).
+- The shift-mode SDC and the sign-off's crossing list name the flops at the ends of the scan chains, which the scan stitch orders by placement. Each new layout must set them again. Run 021 failed crossings and shift-mode output hold until they were set (run record 021).
 - A real ECO repair reroutes the whole block, about an hour on 14 threads (run 015), and can stop with DRT-1231 on untouched pins several times (run 019). The route that keeps untouched wires left a marker on release 1.2's revision (run 018). So every ECO route changes M1 to M7 and V1 to V6.
 - The clock tree stage's mirroring step breaks ties in an order that varies between runs, so clean builds of one commit on one machine give different layouts and figures (runs 016, 019 and 020; Notes across runs). Release 1.3 was laid out without a fix.
 - Figures differ between machines of one kind (Notes across runs).
