@@ -232,7 +232,7 @@ Each domain has one synchronous, active-low reset, and either may be asserted al
 Scan
 ----
 
-The block has ten scan chains from ``scan_in[k]`` to ``scan_out[k]``, all shifted by the one ``scan_en``. They are stitched after placement in placement order, and hold 1,616 to 1,617 flops each (runs 005 and 006). Four of them change clock domain once and carry a lockup latch at the change. Chain 4 starts on a ``fabric_clk`` flop, and chains 2, 3 and 5 end on one; the shift-mode constraints time ``scan_in[4]``, ``scan_out[2]``, ``scan_out[3]`` and ``scan_out[5]`` on ``fabric_clk`` and the other scan ports on ``core_clk``.
+The block has ten scan chains from ``scan_in[k]`` to ``scan_out[k]``, all shifted by the one ``scan_en``. They are stitched after placement in placement order, and hold 1,616 to 1,617 flops each (run 021). Five of them change clock domain once and carry a lockup latch at the change. Chain 4 starts on a ``fabric_clk`` flop, and chains 1, 2, 3 and 5 end on one; the shift-mode constraints time ``scan_in[4]``, ``scan_out[1]``, ``scan_out[2]``, ``scan_out[3]`` and ``scan_out[5]`` on ``fabric_clk`` and the other scan ports on ``core_clk``. The chain ends follow the placement, so a new layout can move them; the shift-mode constraints and the crossing list then name the new ends.
 
 - Shift runs at 100 MHz with ``core_clk`` and ``fabric_clk`` in phase. The clock gates are open while ``scan_en`` is high.
 - The ASAP7 scan flop has only a QN output, so every flop inverts the data that passes it. The pattern generator must take the inversion of each chain from the stitched netlist.

@@ -7,6 +7,8 @@ import phy
 import transmitter
 from correlator import FREQ_HYPOTHESES
 from demod_model import Receiver
+
+ACCESS_ADDRESS_REGISTER = 0x018
 from transmitter import Impairments
 
 LE_TAGS = [tag for tag in range(phy.NUM_LE_STREAMS) if not phy.is_zigbee_stream(tag)]
@@ -20,9 +22,41 @@ def noise_for(amplitude, snr_db):
     return amplitude / np.sqrt(2.0 * 10.0 ** (snr_db / 10.0))
 
 
+ADVERTISING_ADDRESS = 0x8E89BED6
+SPREAD = -1.0   # an offset drawn for each packet, uniform over 0 to 20 kHz
+
+
+def transitions(value, bits):
+    return sum(((value >> k) ^ (value >> (k + 1))) & 1 for k in range(bits - 1))
+
+
+# The Bluetooth Core Specification's rules for a connection's access address (Vol 6, Part B,
+# 2.1.2), with the two extra rules of the LE Coded PHY.
+def legal_coded_address(address):
+    run = 1
+    for k in range(1, 32):
+        run = run + 1 if ((address >> k) ^ (address >> (k - 1))) & 1 == 0 else 1
+        if run > 6:
+            return False
+    octets = [(address >> (8 * k)) & 0xFF for k in range(4)]
+    return (address != ADVERTISING_ADDRESS and bin(address ^ ADVERTISING_ADDRESS).count("1") != 1
+            and len(set(octets)) > 1 and transitions(address, 32) <= 24
+            and transitions(address >> 26, 6) >= 2 and bin(address & 0xFF).count("1") >= 3
+            and transitions(address & 0xFFFF, 16) <= 11)
+
+
+# The first legal address drawn from a fixed seed whose bits 3:0 are the given value.
+def address_with_low_bits(low_bits):
+    generator = np.random.default_rng(low_bits)
+    while True:
+        address = (int(generator.integers(0, 1 << 28)) << 4) | low_bits
+        if legal_coded_address(address):
+            return address
+
+
 # One packet on one stream, with every random choice drawn from the packet's seed.
 def decode_one(job):
-    seed, kind, offset, amplitude, snr_db, rate_ppm, hypotheses = job
+    seed, kind, offset, amplitude, snr_db, rate_ppm, address, hypotheses = job
     generator = np.random.default_rng(seed)
     payload = bytes(generator.integers(0, 256, int(generator.integers(1, 17))).tolist())
     if kind == "zigbee":
@@ -30,36 +64,49 @@ def decode_one(job):
         packet = transmitter.zigbee_packet(payload)
     else:
         tag = int(generator.choice(LE_TAGS))
-        packet = transmitter.le_coded_packet(payload, tag, 2 if kind == "le_s2" else 8)
+        packet = transmitter.le_coded_packet(payload, tag, 2 if kind == "le_s2" else 8,
+                                             access_address=address)
     start = 200 + int(generator.integers(0, 64))
+    if offset == SPREAD:
+        offset = float(generator.uniform(0, 20e3))
     sign = 1.0 if generator.random() < 0.5 else -1.0
     impairments = Impairments(amplitude, sign * offset, float(generator.uniform(0, 2 * np.pi)),
                               float(generator.random()), float(generator.uniform(-rate_ppm, rate_ppm)))
 
     signal = transmitter.StreamSignal(start + packet.duration + 800)
     signal.add(packet, start, impairments)
-    receiver = Receiver(None, hypotheses)
+    registers = None if address == ADVERTISING_ADDRESS else {ACCESS_ADDRESS_REGISTER: address}
+    receiver = Receiver(registers, hypotheses)
     for sample_i, sample_q in signal.samples(noise_for(amplitude, snr_db), seed=seed + 1):
         receiver.process(tag, sample_i, sample_q)
     return [(frame["bytes"], frame["status"]) for frame in receiver.frames] == [(packet.frame_bytes, 0)]
 
 
-def conditions(hypotheses):
-    le_offsets = [0, 5e3, 10e3, 13e3, 15e3, 20e3, 25e3, 27.5e3, 30e3]
+def conditions(hypotheses, grid):
+    if grid == "addresses":
+        # a legal address for each value of bits 3:0, offsets spread over +/-20 kHz
+        rows = []
+        for low_bits in range(16):
+            address = address_with_low_bits(low_bits)
+            rows += [("le_s2", SPREAD, 900.0, None, 0, address), ("le_s8", SPREAD, AMPLITUDE, 9, 20, address)]
+        return rows
+
+    le_offsets = [0, 0.5e3, 1e3, 1.5e3, 2e3, 3e3, 5e3, 10e3, 13e3, 15e3, 20e3, 25e3, 27.5e3, 30e3]
     zigbee_offsets = [0, 20e3, 40e3, 50e3, 55e3, 60e3, 65e3, 70e3]
     if hypotheses == 8:
-        le_offsets = [0, 40e3, 80e3, 87e3, 93e3, 100e3, 110e3, 120e3, 125e3]
+        le_offsets = [0, 1e3, 40e3, 80e3, 87e3, 93e3, 100e3, 110e3, 120e3, 125e3]
         zigbee_offsets = []
 
     # specified conditions, then low SNR, then clean signals of several strengths
+    default = ADVERTISING_ADDRESS
     rows = []
     for kind in ("le_s2", "le_s8"):
-        rows += [(kind, offset, AMPLITUDE, 9, 20) for offset in le_offsets]
-    rows += [("zigbee", offset, AMPLITUDE, 9, 20) for offset in zigbee_offsets]
+        rows += [(kind, offset, AMPLITUDE, 9, 20, default) for offset in le_offsets]
+    rows += [("zigbee", offset, AMPLITUDE, 9, 20, default) for offset in zigbee_offsets]
     for kind in ("le_s2", "le_s8"):
-        rows += [(kind, offset, AMPLITUDE, 3, 20) for offset in (0, 13e3, 25e3)]
-        rows += [(kind, offset, amplitude, None, 0)
-                 for amplitude in (600.0, 1200.0, 1800.0) for offset in (0, 13e3, 25e3)]
+        rows += [(kind, offset, AMPLITUDE, 3, 20, default) for offset in (0, 13e3, 25e3)]
+        rows += [(kind, offset, amplitude, None, 0, default)
+                 for amplitude in (600.0, 1200.0, 1800.0) for offset in (0, 1e3, 2e3, 13e3, 25e3)]
     return rows
 
 
@@ -68,9 +115,10 @@ def main():
     parser.add_argument("--packets", type=int, default=200)
     parser.add_argument("--hypotheses", type=int, default=FREQ_HYPOTHESES)
     parser.add_argument("--workers", type=int, default=8)
+    parser.add_argument("--grid", choices=("offsets", "addresses"), default="offsets")
     options = parser.parse_args()
 
-    rows = conditions(options.hypotheses)
+    rows = conditions(options.hypotheses, options.grid)
     jobs = [(1_000_003 * index + packet, *row, options.hypotheses)
             for index, row in enumerate(rows) for packet in range(options.packets)]
     with ProcessPoolExecutor(options.workers) as pool:
@@ -78,11 +126,13 @@ def main():
 
     print("H = %d, %d packets a row, payloads of 1 to 16 bytes, offsets of either sign" %
           (options.hypotheses, options.packets))
-    print("%-7s %9s %9s %8s %8s %9s" % ("format", "offset", "amplitude", "SNR dB", "rate ppm", "decoded"))
-    for index, (kind, offset, amplitude, snr_db, rate_ppm) in enumerate(rows):
+    print("%-7s %9s %9s %8s %8s %10s %9s" % ("format", "offset", "amplitude", "SNR dB", "rate ppm",
+                                              "address", "decoded"))
+    for index, (kind, offset, amplitude, snr_db, rate_ppm, address) in enumerate(rows):
         decoded = results[index * options.packets:(index + 1) * options.packets]
-        print("%-7s %7.1f k %9.0f %8s %8d %8.1f%%" % (kind, offset / 1e3, amplitude,
-              "clean" if snr_db is None else snr_db, rate_ppm, 100.0 * sum(decoded) / len(decoded)))
+        where = "0 to 20 k" if offset == SPREAD else "%7.1f k" % (offset / 1e3)
+        print("%-7s %9s %9.0f %8s %8d   %08X %8.1f%%" % (kind, where, amplitude,
+              "clean" if snr_db is None else snr_db, rate_ppm, address, 100.0 * sum(decoded) / len(decoded)))
 
 
 if __name__ == "__main__":

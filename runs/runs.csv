@@ -20,3 +20,4 @@ run,commit,H,stage reached,cells,cell area um2,utilization pct,WNS ps,TNS ps,hol
 019,"0c7492c RTL with eco/ patches / 8014853 flow for the base, f632736 for the revision (make signoff in a clean clone beside the locked copy)",2,"GDS and whole sign-off of the revised block (SIGNOFF PASS demod_r12, 29 passed); revision route from the guides to 0 markers",85507,13437 (sign-off figure cell_area),49.7,16.9,0,+6.6 (FF),0,0,5.27,019-release-1.2.rst
 020,"b098068 (same sources as b69f110; one uninterrupted make signoff in a clean clone beside the locked copy)",2,"GDS and whole sign-off of the revised block (SIGNOFF PASS demod_r12, 29 passed, 13 of 13 own checks); base route 1 h 26 min, revision route from the guides 1 h 16 min to 0 markers",85513,13437 (sign-off figure cell_area),49.7,22.5,0,+6.2 (FF),0,0,5.27,020-release-1.2-clean.rst
 021,"75c12e5 RTL and flow, 29d0aca shift SDC and crossing list (make signoff in a clean clone beside the locked copy, then with --record at 29d0aca)",2,"GDS and whole sign-off (SIGNOFF PASS demod, 28 passed with --record, 11 of 11 own checks); route 1 h 51 min to 0 markers",85888,13449 (sign-off figure cell_area),50,19.4,0,+6.7 (FF),0,0,4.51,021-release-1.3.rst
+022,3d728f5 reference model (no RTL or layout change),2,"decode rates of release 1.3's rules near zero offset, over sixteen legal access addresses and at H = 8",,,,,,,,,,022-acquisition-losses.rst

@@ -29,7 +29,7 @@ Figures are those of run 021 (release 1.3: `make signoff NUM_CORES=14 SIGNOFF_AR
 | Bench | all pass | 15 of 15 items, eleven runs |
 | Mutants | 85% of 30, 70% of 20 | 30 of 30, 20 of 20 in control logic |
 | Coverage | 90% of lines and branches | 99.3% of lines, 98.2% of branches |
-| Decode rates at H = 2 | specification, Usable offset range | LE S=2 at least 98% and S=8 at least 99% within +/- 25 kHz at 9 dB, clean packets of amplitude 600 to 1800 included (run record 021, reference model) |
+| Decode rates at H = 2 | specification, Usable offset range | LE S=2 96% to 100% and S=8 96% to 100% within +/- 25 kHz at 9 dB with the default access address, 94% to 98.5% for clean packets at +/- 1 kHz; 8.5% to 100% over sixteen other legal addresses (run record 022, reference model) |
 | Size | about 50,000 cells | 77,468 after synthesis at H = 2, 85,888 placed |
 | Core clock at SS, 5% OCV, 30 ps | 1.0 GHz | setup +19.4 ps (func), +4.59 ns (shift) |
 | Fabric clock, 75 ps | 400 MHz | met |
@@ -59,8 +59,7 @@ None of these is a sign-off check.
 - `FREQ_HYPOTHESES` is 2, so acquisition falls short of both standards (run 001; specification, Block sums and hypotheses).
 - The synthesized size is well above the planned 50,000 cells (run 021).
 - The bench takes 172 s of simulation for its eleven runs against the suggested 40 s (function sign-off of release 1.3's sources).
-- At H = 8 and +/-93 kHz, midway between two bins, 14% of LE S=2 and 7% of S=8 packets are still lost at 9 dB (run record 021). The product runs at H = 2.
-- With access addresses other than the default, LE decode rates are 75% to 97% within +/- 25 kHz, with the previous rules as with release 1.3's (run record 021). Decode rates are specified for the default address only.
+- LE acquisition loses packets in three cases of one set of rules (specification, ``LE_PREAMBLE`` and Entering ``LE_TRACK``; run record 022): 0.5 to 3 kHz from zero offset the symbol timing taken on entering ``LE_TRACK`` can fall anywhere in the symbol (S=2 96% to 98%, S=8 96% to 97.5% at 9 dB, clean packets 94% to 98.5% at 1 kHz); with other legal access addresses the head test can fire one or more repeats before the head (4510BDF0 decodes 8.5% to 13%, 2240CC4B 61% to 67.5%, 7922E4F1 66%); and at H = 8 near +/- 93 kHz, midway between two bins, 18.5% of S=2 and 8% of S=8 packets are lost at 9 dB. The product runs at H = 2.
 - Dynamic drop is not judged (integration note, Decoupling).
 - The SRAMs have typical views only, so their timing, power and IR drop are estimates (integration note, SRAM views).
 - The shift-mode SDC and the sign-off's crossing list name the flops at the ends of the scan chains, which the scan stitch orders by placement. Each new layout must set them again. Run 021 failed crossings and shift-mode output hold until they were set (run record 021).
@@ -80,7 +79,7 @@ The project needs the tools of the `chip` machine: OpenROAD and OpenROAD-flow-sc
 |---|---|
 | `make ci` | the CI test (`.ci/run`): model tests, `signoff --only lock,design,bench,coverage,mutants`, the flow to scan stitch, `signoff --early`, floorplan and scan checks; from a clean clone of 1998fdf with an empty HOME, `.ci/run` passed 10 of 10 steps in 26 minutes beside the release run |
 | `make cases`, `make model-test` | `tests/cases/` from the model, the model's pytest suite |
-| `python3 model/offset_rates.py` | decode rates against carrier offset (specification, Usable offset range; run record 021) |
+| `python3 model/offset_rates.py` | decode rates against carrier offset, and with `--grid addresses` over one legal access address for each value of bits 3:0 (specification, Usable offset range; run record 022) |
 | `make bench` | `signoff --only lock,design,bench` |
 | `make synth floorplan scan_swap pdn place scan_stitch detail_place cts global_route detail_route eco finish gds` | the flow stages, each saving its database in `build/demod/` |
 | `ECO=0`, `ECO_HOLD_MARGIN=9`, `ECO_ROUTE=kept` or `all` | ECO with swaps only, with a hold repair to 9 ps at FF, with a route that keeps every untouched wire, or with every signal wire routed again from the guides (the default `full` turns to `all` after a second stop on DRT-1231) |
