@@ -181,7 +181,18 @@ The run was first made to fail on the previous RTL (commit c751deb). It stopped 
 
     BENCH FAIL epoch 0 tid 22 beat 0 is 16 1 0 00 0016021c0004b0a6, expected 16 1 0 00 0016021c0004b3d6
 
-With ``+failures=1000`` the run went on to the end. Tags 2, 22 and 33 opened a frame with a header 816 transfers (17 stream samples) early, followed by wrong payload beats and no closing beat. The other 12 tags gave no beats, and ``FRAMES`` read 0. The model of that commit failed the three tests, each with no frame decoded (``assert [] == [(..., 0)]``). With the current model the model self-test gives 60 passed.
+With ``+failures=1000`` the run went on to the end. Tags 2, 22 and 33 opened a frame with a header 816 transfers (17 stream samples) early, followed by wrong payload beats and no closing beat. The other 12 tags gave no beats, and ``FRAMES`` read 0. The model of that commit failed the three tests, each with no frame decoded (``assert [] == [(..., 0)]``). With the current model the model self-test gives 60 passed and the three expected failures below.
+
+Known misses of the LE acquisition
+----------------------------------
+
+Three losses of the LE acquisition are open (run record 022). Each has a test of the model that is a strict expected failure: it passes only while the model loses the packet with an ``AssertionError``, and it fails the self-test once the rules decode the packet, so it must then become a plain test. All three are clean single packets, followed by 3,000 zero samples:
+
+- ``test_miss_near_zero_offset``: tag 11, S=2, header 0x6D, payload A3 EC 3E 09, amplitude 1200, -1199 Hz, carrier phase 3.6944 rad, start sample 412, timing 0.5265. The frame should carry 6D 04 A3 EC 3E 09 97 79 63.
+- ``test_miss_other_access_address``: ``ACCESS_ADDRESS`` = 0x50819C70, tag 3, S=2, header 0x46, payload 8F 6B 58 78, amplitude 900, +5498 Hz, phase 2.0557 rad, start 414, timing 0.7575. The frame should carry 46 04 8F 6B 58 78 51 B6 D6.
+- ``test_miss_between_bins_at_eight_hypotheses``: H = 8, tag 10, S=2, header 0x61, payload 08, amplitude 900, +93 kHz, phase 2.1022 rad, start 413, timing 0.3325. The frame should carry 61 01 08 CB CC BB.
+
+The testbench has no case for them yet: a case that the RTL fails would fail the function sign-off, so the cases come with the mended rules.
 
 Backpressure
 ------------
