@@ -28,6 +28,9 @@ SURVIVOR_STEPS = 40
 LE_LENGTH_STEP = 42
 LE_BLOCK1_FIRST_STEP = 4
 LE_BLOCK1_LAST_STEP = 36
+SPAN_STEPS = 4                                 # block 1 steps whose symbols find the head end
+SPAN_OFFSETS = 4                               # head ends 0 to 3 repeats after the entry
+SPAN_MISMATCH_LIMIT = 7                        # the mismatch counts saturate here
 PATH_METRIC_START = 64
 HEAD_FIRST_TIMER = 16
 MAX_PEAK_WIDTH = 8
@@ -110,6 +113,8 @@ class Stream:
         self.s_known = 0
         self.spreading = 8
         self.step = 0
+        self.span_mismatches = [0] * SPAN_OFFSETS
+        self.head_offset = 0
         self.timer = 0
         self.length = 0
         self.length_known = 0
@@ -339,6 +344,8 @@ class Receiver:
         stream.path_metrics = [0 if state == start_state else PATH_METRIC_START for state in range(8)]
         stream.block = 1
         stream.step = LE_BLOCK1_FIRST_STEP
+        stream.span_mismatches = [0] * SPAN_OFFSETS
+        stream.head_offset = 0
         stream.sp = 0
         stream.s_known = 0
         stream.symbol_acc = [0, 0]
@@ -442,6 +449,7 @@ class Receiver:
                 return
 
         # demapper
+        position = stream.sp
         step_inputs = None
         if stream.spreading == 8 or stream.block == 1:
             weight = 1 if stream.sp in (0, 1, 4, 5) else -1
@@ -466,6 +474,10 @@ class Receiver:
             expected = self.viterbi_step(stream, *step_inputs)
             decision_symbol = expected
 
+        # access-address span
+        if stream.block == 1 and stream.step < LE_BLOCK1_FIRST_STEP + SPAN_STEPS:
+            decision_symbol = self.span_symbol(stream, hard, position)
+
         # phase detector and loop filter
         error = rotated_q - decision_symbol * rotated_i
         stream.pending = sat(rnd(error, config.phase_shift), 8)
@@ -487,6 +499,28 @@ class Receiver:
 
         if step_inputs is not None:
             self.after_step(stream)
+
+    def address_symbol(self, index):
+        # symbol of the access address field at S=8, bit index >> 3, from state 0: 1 or 0
+        address = self.config.access_address
+        bit_index, code_bit, position = index >> 3, (index >> 2) & 1, index & 3
+        bits = [(address >> (bit_index - k)) & 1 if bit_index >= k else 0 for k in range(4)]
+        coded = bits[0] ^ bits[2] ^ bits[3] ^ (0 if code_bit else bits[1])
+        return coded ^ (position >> 1)
+
+    # The head test can take a window up to three repeats before the head. The symbols of the
+    # first four steps are matched with the access address as it runs from each of the four head
+    # ends. The best match gives the loops' decisions, and at the end of the span it sets the
+    # head offset, by which block 1 runs longer. The trellis runs on throughout.
+    def span_symbol(self, stream, hard, position):
+        n = 8 * (stream.step - LE_BLOCK1_FIRST_STEP) + position
+        for offset in range(SPAN_OFFSETS):
+            expected = 2 * self.address_symbol(32 - 8 * offset + n) - 1
+            if hard != expected:
+                stream.span_mismatches[offset] = min(SPAN_MISMATCH_LIMIT, stream.span_mismatches[offset] + 1)
+        leader = min(range(SPAN_OFFSETS), key=lambda offset: (stream.span_mismatches[offset], offset))
+        stream.head_offset = leader
+        return 2 * self.address_symbol(32 - 8 * leader + n) - 1
 
     def take_block1_result(self, stream, timestamp):
         bits = stream.block1_bits
@@ -554,8 +588,9 @@ class Receiver:
         step = stream.step
         stream.step += 1
         if stream.block == 1:
-            if step == LE_BLOCK1_LAST_STEP:
-                stream.block1_bits = self.traceback(stream, step, 0, LE_BLOCK1_FIRST_STEP)
+            if step == LE_BLOCK1_LAST_STEP + stream.head_offset:
+                bits = self.traceback(stream, step, 0, LE_BLOCK1_FIRST_STEP + stream.head_offset)
+                stream.block1_bits = {k - stream.head_offset: bit for k, bit in bits.items()}
                 stream.block = 2
                 stream.step = 0
                 stream.sp = 0

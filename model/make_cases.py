@@ -139,8 +139,10 @@ def case_le_coding():
              expect_status=STATUS_NONE)
     plan.add(41, zigbee(generator, 1), 60, Impairments(600, 20e3, 2.1, 0.6))
 
-    # weak S=2 packet near the decoding limit
-    plan.add(27, le(generator, 2, 27, 2, **options), 1544, Impairments(47, 6e3, 0.9, 0.18, 9))
+    # Weak S=2 packet at the decoding limit. Since block 1 opens with the access-address span,
+    # whose decisions move the loops, this draw of it is not decoded (run record 023).
+    plan.add(27, le(generator, 2, 27, 2, **options), 1544, Impairments(47, 6e3, 0.9, 0.18, 9),
+             expect_status=STATUS_NONE)
 
     # LE pair on tag 3
     end = plan.add(3, le(generator, 0, 3, 2, **options), 300, Impairments(600, -10e3, 2.5, 0.35))

@@ -209,19 +209,22 @@ def test_access_head_threshold_at_eight_hypotheses():
     assert decoded(receiver) == [(bytes.fromhex("020179A272BD"), 0)]
 
 
-# Known misses of the LE acquisition (run record 022). Each is a strict expected failure, so it
-# fails the tests once the rules decode it and must then become a plain test.
+# The access-address span (run record 023) and a known miss of the LE acquisition. The miss is a
+# strict expected failure, so it fails the tests once the rules decode it and must then become a
+# plain test.
 
-@pytest.mark.xfail(strict=True, raises=AssertionError, reason="near zero offset the entry timing can fall anywhere in the symbol")
-def test_miss_near_zero_offset():
+def test_access_span_near_zero_offset():
+    # A few kHz from zero the entry timing falls late in the symbol; the span's decisions from
+    # the access address pull the loops in.
     packet = transmitter.le_coded_packet(bytes.fromhex("A3EC3E09"), 11, 2, header=0x6D)
     receiver = receive(11, [(packet, 412, Impairments(1200, -1199, 3.6944, 0.5265))], 412 + packet.duration + 3000,
                        noise=0)
     assert decoded(receiver) == [(bytes.fromhex("6D04A3EC3E09977963"), 0)]
 
 
-@pytest.mark.xfail(strict=True, raises=AssertionError, reason="the head test fires on a window two repeats before the head")
-def test_miss_other_access_address():
+def test_access_span_head_found_early():
+    # Pattern 17 of this address rises as head symbols enter the window, and the head test fires
+    # two repeats early. The span finds the head end and block 1 runs two steps longer.
     packet = transmitter.le_coded_packet(bytes.fromhex("8F6B5878"), 3, 2, header=0x46, access_address=0x50819C70)
     receiver = receive(3, [(packet, 414, Impairments(900, 5498, 2.0557, 0.7575))], 414 + packet.duration + 3000,
                        noise=0, registers={0x018: 0x50819C70})

@@ -282,6 +282,8 @@ module demod
   logic               matched_flush_accept;
   logic               matched_length_take;
   logic [7:0]         matched_length;
+  logic [11:0]        matched_span_mismatches;
+  logic [1:0]         matched_span_leader;
 
   demod_chip_matcher #(
     .VITERBI_LATENCY (VITERBI_ACS_LATENCY)
@@ -291,7 +293,7 @@ module demod
     .le_chip_shift           (core_config.le_chip_shift),
     .zigbee_chip_shift       (core_config.zigbee_chip_shift),
     .soft_shift              (core_config.soft_shift),
-    .start_state             (core_config.access_address[3:1]),
+    .access_address          (core_config.access_address[7:0]),
     .in_valid                (prescaled_valid),
     .in_stream               (prescaled_stream),
     .in_i                    (prescaled_i),
@@ -345,7 +347,9 @@ module demod
     .out_flush_take          (matched_flush_take),
     .out_flush_accept        (matched_flush_accept),
     .out_length_take         (matched_length_take),
-    .out_length              (matched_length)
+    .out_length              (matched_length),
+    .out_span_mismatches     (matched_span_mismatches),
+    .out_span_leader         (matched_span_leader)
   );
 
   // The loops take the expected last symbol from c1 alone, so the decision and c0 outputs
@@ -494,6 +498,8 @@ module demod
     .in_flush_accept       (matched_flush_accept),
     .in_length_take        (matched_length_take),
     .in_length             (matched_length),
+    .in_span_mismatches    (matched_span_mismatches),
+    .in_span_leader        (matched_span_leader),
     .result_valid          (winner_valid),
     .result_pattern        (winner_pattern),
     .result_hypothesis     (winner_hypothesis),

@@ -9,7 +9,7 @@ module demod_chip_matcher
   input  logic [1:0]         le_chip_shift,
   input  logic [1:0]         zigbee_chip_shift,
   input  logic [1:0]         soft_shift,
-  input  logic [2:0]         start_state,            // access address bits 3 to 1
+  input  logic [7:0]         access_address,         // bits 7 to 0
 
   // PRESCALED SAMPLE
   input  logic               in_valid,
@@ -77,7 +77,9 @@ module demod_chip_matcher
   output logic               out_flush_take,
   output logic               out_flush_accept,
   output logic               out_length_take,
-  output logic [7:0]         out_length
+  output logic [7:0]         out_length,
+  output logic [11:0]        out_span_mismatches,    // counts for head ends 3 to 0, three bits each
+  output logic [1:0]         out_span_leader         // head end of the fewest mismatches
 );
 
   // STREAM FORMATS
@@ -255,7 +257,7 @@ module demod_chip_matcher
     track_next.symbol_i = (completes && !back.skip) ? 10'sd0 : symbol_sum_i;
     track_next.symbol_q = (completes && !back.skip) ? 10'sd0 : symbol_sum_q;
     if (back.front_clear) begin
-      track_next.path_metrics = start_metrics(start_state);
+      track_next.path_metrics = start_metrics(access_address[3:1]);
     end
   end
 
@@ -411,6 +413,7 @@ module demod_chip_matcher
     logic               flush_accept;
     logic               length_take;
     logic [7:0]         length;
+    logic               span;
   } track_record_t;
 
   logic              soft_valid;
@@ -442,6 +445,7 @@ module demod_chip_matcher
     soft_record.flush_accept <= rotate_flush_accept;
     soft_record.length_take <= rotate_length_take;
     soft_record.length <= rotate_length;
+    soft_record.span <= rotate_fields.coding == CODING_BLOCK1 && rotate_fields.step_index[5:3] == 3'd0;
   end
 
   // DEMAPPER
@@ -461,6 +465,47 @@ module demod_chip_matcher
   assign spread = {soft_symbol, 2'b00};
   assign partial_sum = soft_front.partial + (position[1] ? -6'(soft_symbol) : 6'(soft_symbol));
   assign lambda1 = soft_record.coding_s2 ? spread : partial_sum;
+
+  // ACCESS-ADDRESS SPAN
+  // In block 1 steps 4 to 7, symbol n = 8(step - 4) + position is matched with symbol 32 - 8h + n
+  // of the access address field at S=8, for head ends h = 0 to 3 repeats after the entry: bit
+  // 4 - h + n[4:3], code bit n[2] (c0 or c1), inverted in the second half of its pattern. Bits
+  // below 0 are 0. The mismatch counts are kept in the back word by the detector: head end 0 in
+  // length[2:0], 1 in length[5:3], 2 in step_index[8:6] and 3 in step_index[11:9].
+  logic [10:0]       address_bits;              // bit k + 3 is access address bit k
+  logic [7:1]        coded0;
+  logic [7:1]        coded1;
+  logic [4:1]        span_count;                // symbol n of the span, less its bit 0
+  logic [3:0]        span_expected;
+  logic [3:0][2:0]   span_counts;
+  logic [3:0][2:0]   span_next;
+  logic [1:0]        span_leader;
+
+  assign address_bits = {access_address, 3'b000};
+  assign span_count = {soft_fields.step_index[1:0], position[2:1]};
+  assign span_counts = {soft_fields.step_index[11:6], soft_fields.length[5:0]};
+
+  always_comb begin
+    for (int b = 1; b <= 7; b++) begin
+      coded0[b] = address_bits[b + 3] ^ address_bits[b + 2] ^ address_bits[b + 1] ^ address_bits[b];
+      coded1[b] = address_bits[b + 3] ^ address_bits[b + 1] ^ address_bits[b];
+    end
+    for (int h = 0; h < 4; h++) begin
+      logic [2:0] b;
+      b = 3'(4 - h) + {1'b0, span_count[4:3]};
+      span_expected[h] = (span_count[2] ? coded1[b] : coded0[b]) ^ span_count[1];
+      span_next[h] = span_counts[h];
+      if (soft_record.hard_positive != span_expected[h] && span_counts[h] != 3'd7) begin
+        span_next[h] = span_counts[h] + 3'd1;
+      end
+    end
+    span_leader = 2'd0;
+    for (int h = 1; h < 4; h++) begin
+      if (span_next[h] < span_next[span_leader]) begin
+        span_leader = 2'(h);
+      end
+    end
+  end
 
   always_comb begin
     demap_front = soft_front;
@@ -482,6 +527,9 @@ module demod_chip_matcher
 
   logic          demap_valid;
   track_record_t demap_record;
+  logic          demap_span_decision;
+  logic [11:0]   demap_span_next;
+  logic [1:0]    demap_span_leader;
 
   always_ff @(posedge core_clk) begin
     if (core_reset) begin
@@ -497,15 +545,22 @@ module demod_chip_matcher
     demap_record <= soft_record;
     demap_record.front <= (soft_fields.mode == MODE_LE_TRACK) ? demap_front : soft_record.front;
     viterbi_metrics <= soft_front.path_metrics;
+    demap_span_decision <= span_expected[span_leader];
+    demap_span_next <= span_next;
+    demap_span_leader <= span_leader;
     viterbi_lambda0 <= soft_front.held;
     viterbi_lambda1 <= lambda1;
-    viterbi_sideband[1] <= soft_fields.coding == CODING_BLOCK1 && soft_fields.step_index == LE_TERM1_STEP;
+    viterbi_sideband[1] <= soft_fields.coding == CODING_BLOCK1 &&
+                           soft_fields.step_index[5:0] == LE_TERM1_STEP[5:0] + {4'd0, soft_fields.length[7:6]};
     viterbi_sideband[0] <= soft_fields.coding != CODING_BLOCK1 && soft_fields.step_index >= 12'd39 && soft_fields.step_index[2:0] == 3'd7;
   end
 
   // VITERBI ALIGNMENT
   logic [VITERBI_LATENCY-1:0]                  align_valid;
   track_record_t [VITERBI_LATENCY-1:0]         align_record;
+  logic [VITERBI_LATENCY-1:0]                  align_span_decision;
+  logic [VITERBI_LATENCY-1:0][11:0]            align_span_next;
+  logic [VITERBI_LATENCY-1:0][1:0]             align_span_leader;
 
   always_ff @(posedge core_clk) begin
     if (core_reset) begin
@@ -520,8 +575,14 @@ module demod_chip_matcher
 
   always_ff @(posedge core_clk) begin
     align_record[0] <= demap_record;
+    align_span_decision[0] <= demap_span_decision;
+    align_span_next[0] <= demap_span_next;
+    align_span_leader[0] <= demap_span_leader;
     for (int k = 1; k < VITERBI_LATENCY; k++) begin
       align_record[k] <= align_record[k-1];
+      align_span_decision[k] <= align_span_decision[k-1];
+      align_span_next[k] <= align_span_next[k-1];
+      align_span_leader[k] <= align_span_leader[k-1];
     end
   end
 
@@ -560,7 +621,7 @@ module demod_chip_matcher
     front_write_stream <= step_record.stream;
     front_write_data <= (step_fields.mode == MODE_LE_TRACK) ? step_front : step_record.front;
     survivor_stream <= step_record.stream;
-    survivor_step <= step_fields.step_index;
+    survivor_step <= (step_fields.coding == CODING_BLOCK1) ? {6'd0, step_fields.step_index[5:0]} : step_fields.step_index;
     survivor_byte <= viterbi_out_survivors;
     out_stream <= step_record.stream;
     out_back <= step_record.back;
@@ -570,7 +631,16 @@ module demod_chip_matcher
     out_term1 <= viterbi_out_valid && viterbi_out_sideband[1];
     out_normal <= viterbi_out_valid && viterbi_out_sideband[0];
     out_best_state <= viterbi_out_best_state;
-    out_decision_positive <= viterbi_out_valid ? (viterbi_out_expected_c1 == step_record.coding_s2) : step_record.hard_positive;
+    // In the span the loops take the expected symbol of the head end with the fewest mismatches.
+    if (step_record.span) begin
+      out_decision_positive <= align_span_decision[VITERBI_LATENCY-1];
+    end else if (viterbi_out_valid) begin
+      out_decision_positive <= viterbi_out_expected_c1 == step_record.coding_s2;
+    end else begin
+      out_decision_positive <= step_record.hard_positive;
+    end
+    out_span_mismatches <= align_span_next[VITERBI_LATENCY-1];
+    out_span_leader <= align_span_leader[VITERBI_LATENCY-1];
     out_rotated_i <= step_record.rotated_i;
     out_rotated_q <= step_record.rotated_q;
     out_coding_s2 <= step_record.coding_s2;

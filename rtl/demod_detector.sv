@@ -30,6 +30,8 @@ module demod_detector
   input  logic               in_flush_accept,
   input  logic               in_length_take,
   input  logic [7:0]         in_length,
+  input  logic [11:0]        in_span_mismatches,
+  input  logic [1:0]         in_span_leader,
 
   // CORRELATOR WINNER
   input  logic               result_valid,
@@ -146,6 +148,8 @@ module demod_detector
     logic               flush_accept;
     logic               length_take;
     logic [7:0]         length;
+    logic [11:0]        span_mismatches;
+    logic [1:0]         span_leader;
   } record_t;
 
   typedef struct packed {
@@ -183,7 +187,7 @@ module demod_detector
 
   assign in_record = '{in_stream, in_back, in_symbol, in_skip_consumed, in_step, in_term1, in_normal, in_best_state,
                        in_decision_positive, in_rotated_i, in_rotated_q, in_coding_s2, in_flush_take,
-                       in_flush_accept, in_length_take, in_length};
+                       in_flush_accept, in_length_take, in_length, in_span_mismatches, in_span_leader};
   assign in_winner = '{result_pattern, result_hypothesis, result_magnitude, last_quadrant,
                        result_last_real[9] ? 10'(-result_last_real) : 10'(result_last_real),
                        result_last_imag[9] ? 10'(-result_last_imag) : 10'(result_last_imag), result_sideband};
@@ -624,10 +628,11 @@ module demod_detector
             if (flag_record.term1) begin
               next_le.coding = CODING_UNKNOWN;
               next_le.step_index = 12'd0;
+              next_le.length = 8'd0;
               request = 1'b1;
               request_kind = TRACEBACK_FLUSH_FIRST;
               request_state = 3'd0;
-              request_first = LE_FIRST_STEP;
+              request_first = LE_FIRST_STEP + {10'd0, current.length[7:6]};
             end else if (flag_record.normal) begin
               request = 1'b1;
             end else if (flag_length_step) begin
@@ -638,6 +643,17 @@ module demod_detector
               request_kind = TRACEBACK_FLUSH_SECOND;
               request_state = 3'd0;
               to_search = 1'b1;
+            end
+          end
+          // Access-address span, block 1 steps 4 to 7: the mismatch counts live in length[5:0]
+          // and step_index[11:6], which block 1 does not use otherwise, and the head offset in
+          // length[7:6]. The counts are cleared when the span ends.
+          if (current.coding == CODING_BLOCK1 && current.step_index[5:3] == 3'd0) begin
+            next_le.length = {flag_record.span_leader, flag_record.span_mismatches[5:0]};
+            next_le.step_index[11:6] = flag_record.span_mismatches[11:6];
+            if (flag_record.step && current.step_index[2:0] == 3'd7) begin
+              next_le.length[5:0] = 6'd0;
+              next_le.step_index[11:6] = 6'd0;
             end
           end
           le_loop = !to_search;
