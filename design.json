@@ -73,19 +73,7 @@
       "tests/cases"
     ],
     "seconds": 40,
-    "plusargs": [
-      "+test=workload",
-      "+test=le_coding",
-      "+test=strong_weak",
-      "+test=le_strong",
-      "+test=zigbee",
-      "+test=aligned",
-      "+test=core_reset",
-      "+test=fabric_reset",
-      "+test=errors",
-      "+test=backpressure",
-      "+test=core_reset_causes"
-    ],
+    "plusargs": ["+test=workload", "+test=le_coding", "+test=strong_weak", "+test=le_strong", "+test=le_addresses", "+test=zigbee", "+test=aligned", "+test=core_reset", "+test=fabric_reset", "+test=errors", "+test=backpressure", "+test=core_reset_causes"],
     "timescale": "1ns/1ps"
   },
   "spec": "doc/spec.rst",

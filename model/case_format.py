@@ -55,6 +55,11 @@ def run_case(case, hypotheses=FREQ_HYPOTHESES):
                 receiver.core_reset()
             elif payload == "fabric_reset":
                 receiver.fabric_reset()
+            elif payload.startswith("write:"):
+                _, address, value = payload.split(":")
+                receiver.write_register(int(address, 16), int(value, 16))
+            else:
+                raise ValueError("unknown event %s" % payload)
             continue
         receiver.transfer(tag, *payload)
     return receiver

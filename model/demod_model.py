@@ -154,6 +154,13 @@ class Receiver:
         self.config = Config()
         self.correlator = Correlator(self.hypotheses, self.config.access_address)
 
+    def write_register(self, address, value):
+        # A configuration write that reaches the core while no sample is offered.
+        registers = dict(self.config.registers)
+        registers[address] = value
+        self.config = Config(registers)
+        self.correlator = Correlator(self.hypotheses, self.config.access_address)
+
     def clear(self):
         self.streams = [Stream(tag) for tag in range(phy.NUM_STREAMS)]
         self.windows_i = [[0] * 32 for _ in range(224)]

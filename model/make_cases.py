@@ -283,7 +283,7 @@ def case_backpressure():
 
 def case_le_strong():
     generator = np.random.default_rng(910)
-    plan = Plan(samples=11760, seed=0x5BE0CD19)
+    plan = Plan(samples=12600, seed=0x5BE0CD19)
 
     # At these amplitudes the chips clip, so the preamble peak is flat over several phases. At 0 Hz
     # the head is found at the middle of the flat top, and near 13 kHz it ties with the window
@@ -307,7 +307,121 @@ def case_le_strong():
             (0, 2, 1, 310, Impairments(1760, -13.5e3, 1.84, 0.41)),
             (10, 2, 0, 662, Impairments(1330, -13e3, 3.07, 0.33))):
         plan.add(tag, le(generator, length, tag, spreading), start, impairments)
+
+    # Clean packets 0.5 to 2 kHz from zero offset, where the clipped preamble match is nearly flat
+    # and the entry timing falls anywhere in the symbol. The access-address span's decisions pull
+    # the loops in. Each packet was drawn at random and kept where the rules without the span
+    # lost it (run record 023).
+    for tag, spreading, data, start, impairments in (
+            (18, 8, "", 149, Impairments(1486, 1153, 2.874, 0.198)),
+            (36, 8, "", 424, Impairments(731, -1133, 4.979, 0.635)),
+            (31, 8, "", 340, Impairments(1523, -977, 3.410, 0.552)),
+            (6, 8, "", 331, Impairments(759, 2000, 4.240, 0.833)),
+            (5, 8, "", 173, Impairments(1630, -979, 3.451, 0.060)),
+            (26, 8, "", 324, Impairments(1739, -1085, 4.837, 0.209)),
+            (25, 8, "", 684, Impairments(1799, -1510, 3.475, 0.280)),
+            (1, 2, "a7a8", 172, Impairments(736, 2104, 1.268, 0.218)),
+            (8, 2, "ee", 160, Impairments(1362, -1124, 0.248, 0.835)),
+            (38, 2, "5e", 124, Impairments(1047, -938, 4.987, 0.959)),
+            (23, 2, "448f", 592, Impairments(1307, 827, 4.656, 0.955)),
+            (3, 2, "d8", 268, Impairments(970, 1361, 2.812, 0.801)),
+            (28, 2, "830b", 639, Impairments(757, 821, 5.821, 0.744))):
+        plan.add(tag, transmitter.le_coded_packet(bytes.fromhex(data), tag, spreading), start, impairments)
     return plan
+
+
+# Legal LE Coded access addresses whose pattern 17 lets the head test fire one or more repeats
+# before the head, each with eight clean S=2 packets at offsets within +/-18 kHz. Each packet was
+# drawn at random and kept where the rules without the access-address span lost it (run record
+# 023). The case writes each address in turn while no sample is offered.
+ADDRESS_PHASES = (
+    (0x4DA4F9F0, (
+        (32, "", 279, Impairments(592, 12569, 3.771, 0.729)),
+        (31, "", 242, Impairments(1082, 12051, 0.591, 0.433)),
+        (5, "7c25", 399, Impairments(529, 4060, 5.832, 0.070)),
+        (23, "9459", 668, Impairments(679, -12427, 1.449, 0.670)),
+        (35, "", 530, Impairments(583, -8767, 6.093, 0.564)),
+        (22, "71", 655, Impairments(560, -9045, 4.512, 0.781)),
+        (30, "04", 219, Impairments(1153, -16458, 6.206, 0.852)),
+        (15, "6890", 343, Impairments(1006, 2990, 3.579, 0.874)))),
+    (0x1A6916C1, (
+        (31, "", 242, Impairments(1082, 12051, 0.591, 0.433)),
+        (23, "9459", 668, Impairments(679, -12427, 1.449, 0.670)),
+        (35, "", 530, Impairments(583, -8767, 6.093, 0.564)),
+        (20, "2800", 100, Impairments(868, -11336, 1.213, 0.991)),
+        (3, "3ec8", 357, Impairments(1093, -16309, 5.451, 0.326)),
+        (2, "", 623, Impairments(1151, -10290, 3.042, 0.789)),
+        (15, "ec", 338, Impairments(903, 15753, 3.211, 0.535)),
+        (11, "", 411, Impairments(1077, -16814, 0.541, 0.455)))),
+    (0x38D048EB, (
+        (28, "", 692, Impairments(1289, -7252, 5.466, 0.391)),
+        (23, "9459", 668, Impairments(679, -12427, 1.449, 0.670)),
+        (20, "2800", 100, Impairments(868, -11336, 1.213, 0.991)),
+        (33, "c3", 240, Impairments(1213, -17296, 3.445, 0.634)),
+        (3, "0518", 375, Impairments(1447, 17400, 0.006, 0.453)),
+        (8, "", 249, Impairments(1135, 8815, 5.860, 0.040)),
+        (6, "e6", 410, Impairments(729, -5006, 3.735, 0.279)),
+        (31, "ba", 176, Impairments(797, 559, 2.710, 0.308)))),
+)
+ADDRESS_PHASE_SAMPLES = 9000
+
+
+def case_le_addresses():
+    plan = Plan(samples=ADDRESS_PHASE_SAMPLES * len(ADDRESS_PHASES), seed=0x6A09E667)
+    plan.registers = {0x018: ADDRESS_PHASES[0][0]}
+    for index, (address, packets) in enumerate(ADDRESS_PHASES):
+        base = index * ADDRESS_PHASE_SAMPLES
+        if index > 0:
+            plan.events.append((base * phy.NUM_STREAMS, "write:018:%08X" % address))
+        for tag, data, start, impairments in packets:
+            packet = transmitter.le_coded_packet(bytes.fromhex(data), tag, 2, access_address=address)
+            end = plan.add(tag, packet, base + start, impairments)
+            assert end + 100 < base + ADDRESS_PHASE_SAMPLES
+    return plan
+
+
+CASES = {
+    0x4DA4F9F0: (0x6A09E667, (
+        (32, "", 279, Impairments(592, 12569, 3.771, 0.729)),
+        (31, "", 242, Impairments(1082, 12051, 0.591, 0.433)),
+        (5, "7c25", 399, Impairments(529, 4060, 5.832, 0.070)),
+        (23, "9459", 668, Impairments(679, -12427, 1.449, 0.670)),
+        (35, "", 530, Impairments(583, -8767, 6.093, 0.564)),
+        (22, "71", 655, Impairments(560, -9045, 4.512, 0.781)),
+        (30, "04", 219, Impairments(1153, -16458, 6.206, 0.852)),
+        (15, "6890", 343, Impairments(1006, 2990, 3.579, 0.874)))),
+    0x1A6916C1: (0x3C6EF373, (
+        (31, "", 242, Impairments(1082, 12051, 0.591, 0.433)),
+        (23, "9459", 668, Impairments(679, -12427, 1.449, 0.670)),
+        (35, "", 530, Impairments(583, -8767, 6.093, 0.564)),
+        (20, "2800", 100, Impairments(868, -11336, 1.213, 0.991)),
+        (3, "3ec8", 357, Impairments(1093, -16309, 5.451, 0.326)),
+        (2, "", 623, Impairments(1151, -10290, 3.042, 0.789)),
+        (15, "ec", 338, Impairments(903, 15753, 3.211, 0.535)),
+        (11, "", 411, Impairments(1077, -16814, 0.541, 0.455)))),
+    0x38D048EB: (0x1F83D9AB, (
+        (28, "", 692, Impairments(1289, -7252, 5.466, 0.391)),
+        (23, "9459", 668, Impairments(679, -12427, 1.449, 0.670)),
+        (20, "2800", 100, Impairments(868, -11336, 1.213, 0.991)),
+        (33, "c3", 240, Impairments(1213, -17296, 3.445, 0.634)),
+        (3, "0518", 375, Impairments(1447, 17400, 0.006, 0.453)),
+        (8, "", 249, Impairments(1135, 8815, 5.860, 0.040)),
+        (6, "e6", 410, Impairments(729, -5006, 3.735, 0.279)),
+        (31, "ba", 176, Impairments(797, 559, 2.710, 0.308)))),
+}
+
+
+def address_case(address):
+    seed, packets = ADDRESS_CASES[address]
+
+    def case():
+        plan = Plan(samples=9000, seed=seed)
+        plan.registers = {0x018: address}
+        for tag, data, start, impairments in packets:
+            plan.add(tag, transmitter.le_coded_packet(bytes.fromhex(data), tag, 2, access_address=address),
+                     start, impairments)
+        return plan
+    return case
 
 
 CASES = {
@@ -320,6 +434,7 @@ CASES = {
     "reset_core": case_reset_core,
     "backpressure": case_backpressure,
     "le_strong": case_le_strong,
+    "le_addresses": case_le_addresses,
 }
 
 

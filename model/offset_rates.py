@@ -91,7 +91,7 @@ def conditions(hypotheses, grid):
             rows += [("le_s2", SPREAD, 900.0, None, 0, address), ("le_s8", SPREAD, AMPLITUDE, 9, 20, address)]
         return rows
 
-    le_offsets = [0, 0.5e3, 1e3, 1.5e3, 2e3, 3e3, 5e3, 10e3, 13e3, 15e3, 20e3, 25e3, 27.5e3, 30e3]
+    le_offsets = [0, 0.5e3, 1e3, 1.5e3, 2e3, 2.5e3, 3e3, 5e3, 10e3, 13e3, 15e3, 20e3, 25e3, 27.5e3, 30e3]
     zigbee_offsets = [0, 20e3, 40e3, 50e3, 55e3, 60e3, 65e3, 70e3]
     if hypotheses == 8:
         le_offsets = [0, 1e3, 40e3, 80e3, 87e3, 93e3, 100e3, 110e3, 120e3, 125e3]
@@ -106,7 +106,7 @@ def conditions(hypotheses, grid):
     for kind in ("le_s2", "le_s8"):
         rows += [(kind, offset, AMPLITUDE, 3, 20, default) for offset in (0, 13e3, 25e3)]
         rows += [(kind, offset, amplitude, None, 0, default)
-                 for amplitude in (600.0, 1200.0, 1800.0) for offset in (0, 1e3, 2e3, 13e3, 25e3)]
+                 for amplitude in (600.0, 1200.0, 1800.0) for offset in (0, 1e3, 2e3, 2.5e3, 13e3, 25e3)]
     return rows
 
 

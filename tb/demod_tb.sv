@@ -325,6 +325,7 @@ module demod_tb;
         ready_percent = 50;
       end
       "le_strong": case_name = "le_strong";
+      "le_addresses": case_name = "le_addresses";
       "zigbee": begin
         case_name  = "zigbee";
         ready_mode = READY_BURSTS;
@@ -447,7 +448,7 @@ module demod_tb;
     handle = open_case_file("events.txt");
     while ($fgets(line, handle)) begin
       if ($sscanf(line, "%d %s", value, word) != 2) continue;
-      if (word != "core_reset" && word != "fabric_reset") begin
+      if (word != "core_reset" && word != "fabric_reset" && word.substr(0, 5) != "write:") begin
         fail($sformatf("unknown event %s", word));
         continue;
       end
@@ -574,6 +575,36 @@ module demod_tb;
     repeat (64) @(negedge fabric_clk);
     sample_pause      = 1'b0;
     u_ahb.exact_waits = 1'b1;
+  endtask
+
+  // A case's configuration write ("write:ADDRESS:DATA", hexadecimal) reaches the core while no
+  // sample is offered: the samples already taken leave the pipeline first, and the next is
+  // offered once the configuration has crossed.
+  task automatic configuration_write(string event_text);
+    logic [11:0] address;
+    logic [31:0] data;
+    bit          known;
+
+    if ($sscanf(event_text, "write:%h:%h", address, data) != 2) begin
+      fail($sformatf("unreadable event %s", event_text));
+      sample_pause = 1'b0;
+      return;
+    end
+    repeat (16) @(negedge fabric_clk);
+    register_write(address, data);
+    known = 1'b0;
+    foreach (config_address[index])
+      if (config_address[index] == address) begin
+        config_data[index] = data;
+        known = 1'b1;
+      end
+    if (!known) begin
+      config_address.push_back(address);
+      config_data.push_back(data);
+    end
+    u_ahb.check(address, data, '1, $sformatf("register %03h after the case's write", address));
+    repeat (64) @(negedge fabric_clk);
+    sample_pause = 1'b0;
   endtask
 
   // SAMPLE PORT CHECKS
@@ -788,6 +819,10 @@ module demod_tb;
           frame_hold = event_transfer[event_index] - transfer <= hold_before_reset;
         if (event_index < event_transfer.size() && event_transfer[event_index] == transfer) begin
           if (event_name[event_index] == "fabric_reset") fork fabric_reset_sequence(); join_none
+          if (event_name[event_index].substr(0, 5) == "write:") begin
+            sample_pause = 1'b1;
+            fork configuration_write(event_name[event_index]); join_none
+          end
           event_index++;
           if (event_name[event_index - 1] == "core_reset") begin
             prepare_file_transfer(transfer, noise_state, offer_is_file, offer_is_revisit);
