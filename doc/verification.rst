@@ -47,7 +47,7 @@ Runs
      - le_coding
      - one transfer a cycle
      - always high
-     - S=8 and S=2 frames back to back on one stream, an empty PDU, and a second frame 150 us after the first ends (R1, R2, P1, P2). Payloads of 5 and 6 bytes leave six and seven bytes staged for the final flush, and a weak S=2 packet sits near the decoding limit. An LE stream receives a second frame after its first, and an 802.15.4 preamble outlasts the detector's count, so both need the windows cleared after a mode is left.
+     - S=8 and S=2 frames back to back on one stream, an empty PDU, and a second frame 150 us after the first ends (R1, R2, P1, P2). Payloads of 5 and 6 bytes leave six and seven bytes staged for the final flush, and a weak S=2 packet sits at the decoding limit, where this draw of it gives no beat. An LE stream receives a second frame after its first, and an 802.15.4 preamble outlasts the detector's count, so both need the windows cleared after a mode is left.
    * - ``strong_weak``
      - strong_weak
      - one transfer a cycle
@@ -57,7 +57,12 @@ Runs
      - le_strong
      - one transfer a cycle
      - always high
-     - Strong LE Coded packets without noise (amplitudes 1,200 to 1,800) on 15 LE streams. Six are empty S=8 PDUs and nine are S=2 PDUs, and five each lie at 0 Hz, near +13 kHz and near -13 kHz. The chips clip, so the preamble peak is flat over several phases. The 0 Hz packets need the access-address head checked at the middle of the flat top, with tracking starting 4 samples after it. The packets near 13 kHz need a head that ties with the window before it to be taken near the peak. All 15 frames must match the model beat for beat, with status 0.
+     - Strong LE Coded packets without noise (amplitudes 1,200 to 1,800) on 15 LE streams. Six are empty S=8 PDUs and nine are S=2 PDUs, and five each lie at 0 Hz, near +13 kHz and near -13 kHz. The chips clip, so the preamble peak is flat over several phases. The 0 Hz packets need the access-address head checked at the middle of the flat top, with tracking starting 4 samples after it. The packets near 13 kHz need a head that ties with the window before it to be taken near the peak. Thirteen more clean packets on other LE streams lie 0.5 to 2 kHz from zero offset, seven empty S=8 and six S=2 PDUs, and need the access-address span's decisions. All 28 frames must match the model beat for beat, with status 0.
+   * - ``le_addresses``
+     - le_addresses
+     - one transfer a cycle
+     - always high
+     - ``ACCESS_ADDRESS`` 0x4DA4_F9F0, 0x1A69_16C1 and 0x38D0_48EB in turn, legal LE Coded addresses whose bits 3:0 are 0000, 0001 and 1011, each with eight clean S=2 packets within +/- 18 kHz. The case writes the next address while no sample is offered. Pattern 17 of these addresses wins on windows before the head, and each packet needs the access-address span to find the head end. All 24 frames must match the model beat for beat.
    * - ``zigbee``
      - zigbee
      - one transfer a cycle
@@ -94,9 +99,9 @@ Runs
      - low while the causes are raised, high otherwise
      - Interrupt causes across four core resets with the fabric running.
 
-The IDs in the last column are the findings of the design review (Design review). The bench has eleven runs, and every run expects ``ID`` to read 0x444D_0004. One transfer a cycle is allowed by the port, because each stream still returns only every 48 transfers. The streams that a case leaves inactive carry the case's noise. The run's name selects its case and its timing. ``+case``, ``+case_dir`` (a case kept elsewhere), ``+transfers`` (a prefix of the case), ``+seed`` (the random timing), ``+fabric_period_ns`` (the fabric clock), ``+release`` (the transfer count at which ``backpressure`` releases ``frame_tready``) and ``+failures`` override the defaults. A run stops at its first failure unless ``+failures`` allows more, which keeps failing runs short.
+The IDs in the last column are the findings of the design review (Design review). The bench has twelve runs, the most the sign-off allows, and every run expects ``ID`` to read 0x444D_0004. One transfer a cycle is allowed by the port, because each stream still returns only every 48 transfers. The streams that a case leaves inactive carry the case's noise. The run's name selects its case and its timing. ``+case``, ``+case_dir`` (a case kept elsewhere), ``+transfers`` (a prefix of the case), ``+seed`` (the random timing), ``+fabric_period_ns`` (the fabric clock), ``+release`` (the transfer count at which ``backpressure`` releases ``frame_tready``) and ``+failures`` override the defaults. A run stops at its first failure unless ``+failures`` allows more, which keeps failing runs short.
 
-Every microsecond of air time is 768 transfers, and an LE Coded header arrives about 380 us into a packet, so the cases are long and the runs are dominated by the design's own evaluation. Every run takes its whole case. Together the eleven runs took 172 s of processor time in the function sign-off of release 1.3 (Release 1.3 below), well over the 40 s that the sign-off tool suggests, because an LE Coded frame alone lasts at least 350,000 cycles and the RTL simulates at about 30,000 cycles a second.
+Every microsecond of air time is 768 transfers, and an LE Coded header arrives about 380 us into a packet, so the cases are long and the runs are dominated by the design's own evaluation. Every run takes its whole case. Together the twelve runs took 224 s of processor time in ``make bench`` on this release's sources (run record 023), well over the 40 s that the sign-off tool suggests, because an LE Coded frame alone lasts at least 350,000 cycles and the RTL simulates at about 30,000 cycles a second.
 
 Checks on every run
 -------------------
@@ -181,18 +186,34 @@ The run was first made to fail on the previous RTL (commit c751deb). It stopped 
 
     BENCH FAIL epoch 0 tid 22 beat 0 is 16 1 0 00 0016021c0004b0a6, expected 16 1 0 00 0016021c0004b3d6
 
-With ``+failures=1000`` the run went on to the end. Tags 2, 22 and 33 opened a frame with a header 816 transfers (17 stream samples) early, followed by wrong payload beats and no closing beat. The other 12 tags gave no beats, and ``FRAMES`` read 0. The model of that commit failed the three tests, each with no frame decoded (``assert [] == [(..., 0)]``). With the current model the model self-test gives 60 passed and the three expected failures below.
+With ``+failures=1000`` the run went on to the end. Tags 2, 22 and 33 opened a frame with a header 816 transfers (17 stream samples) early, followed by wrong payload beats and no closing beat. The other 12 tags gave no beats, and ``FRAMES`` read 0. The model of that commit failed the three tests, each with no frame decoded (``assert [] == [(..., 0)]``). 
 
-Known misses of the LE acquisition
-----------------------------------
+Access-address span
+-------------------
 
-Three losses of the LE acquisition are open (run record 022). Each has a test of the model that is a strict expected failure: it passes only while the model loses the packet with an ``AssertionError``, and it fails the self-test once the rules decode the packet, so it must then become a plain test. All three are clean single packets, followed by 3,000 zero samples:
+Block 1 of ``LE_TRACK`` opens with the access-address span (Dittany-DEMOD specification, ``LE_TRACK``). It is checked on whole packets by ``le_strong`` (13 clean packets 0.5 to 2 kHz from zero offset, S=2 and S=8) and ``le_addresses`` (24 clean S=2 packets with three legal addresses whose bits 3:0 are 0000, 0001 and 1011), and on every LE packet of the other cases, whose beats it leaves as they were except tag 27 of ``le_coding`` (below). The packets of both cases were drawn at random and kept where the reference model without the span lost them. Two tests of the model check single packets:
 
-- ``test_miss_near_zero_offset``: tag 11, S=2, header 0x6D, payload A3 EC 3E 09, amplitude 1200, -1199 Hz, carrier phase 3.6944 rad, start sample 412, timing 0.5265. The frame should carry 6D 04 A3 EC 3E 09 97 79 63.
-- ``test_miss_other_access_address``: ``ACCESS_ADDRESS`` = 0x50819C70, tag 3, S=2, header 0x46, payload 8F 6B 58 78, amplitude 900, +5498 Hz, phase 2.0557 rad, start 414, timing 0.7575. The frame should carry 46 04 8F 6B 58 78 51 B6 D6.
+- ``test_access_span_near_zero_offset``: tag 11, S=2, header 0x6D, payload A3 EC 3E 09, amplitude 1200, -1199 Hz, carrier phase 3.6944 rad, start sample 412, timing 0.5265. The frame carries 6D 04 A3 EC 3E 09 97 79 63.
+- ``test_access_span_head_found_early``: ``ACCESS_ADDRESS`` = 0x50819C70, tag 3, S=2, header 0x46, payload 8F 6B 58 78, amplitude 900, +5498 Hz, phase 2.0557 rad, start 414, timing 0.7575. The head test fires two repeats early, and the frame carries 46 04 8F 6B 58 78 51 B6 D6.
+
+``test_le_rejected_without_beats`` still rejects an address that differs from ``ACCESS_ADDRESS`` in bit 7 only, since the trellis runs through the span and the flush compares bits 4 to 31.
+
+Both tests failed as strict expected failures on the model of commit b1ac2cf, which lost both packets, and pass on this release's model. The new cases were first run on the previous RTL (the RTL of commit b1ac2cf, with the ``ID`` that it reads) with this release's testbench and cases, by ``signoff run signoff/demod.toml -j 4 --only lock,design,bench``. The bench check failed three runs, each at its first mismatch::
+
+    fail run/test=le_coding: BENCH FAIL epoch 0 tid 27 beat 0 not expected: 1b 1 0 00 001b021d00058c0b
+    fail run/test=le_strong: BENCH FAIL epoch 0 tid 38 beat 0 is 26 1 0 00 0026021c00047f96, expected 26 1 0 00 0026021c00048296
+    fail run/test=le_addresses: BENCH FAIL epoch 0 tid 3 beat 0 is 03 1 0 00 0003021f0011e053, expected 03 1 0 00 00030221000b4543
+
+Run to the end with ``+failures=1000``, ``le_strong`` failed on all 13 tags of the new packets (31 reports) and on none of the 15 older ones, and ``le_addresses`` on 16 tags (18 reports). ``le_coding`` fails only on tag 27: the previous rules decode this weak packet, at about 1.5 dB, and the span's decisions move the loops so that this draw of it is lost. Over 300 packets a point at 0 to 3 dB and 0, 6 and 13 kHz the model with the span decodes no fewer LE packets than without it (run record 023), so the case keeps the packet and expects no beat.
+
+Known miss of the LE acquisition
+--------------------------------
+
+One loss of the LE acquisition is open (run records 022 and 023). Its test of the model is a strict expected failure: it passes only while the model loses the packet with an ``AssertionError``, and it fails the self-test once the rules decode the packet, so it must then become a plain test. The packet is clean and followed by 3,000 zero samples:
+
 - ``test_miss_between_bins_at_eight_hypotheses``: H = 8, tag 10, S=2, header 0x61, payload 08, amplitude 900, +93 kHz, phase 2.1022 rad, start 413, timing 0.3325. The frame should carry 61 01 08 CB CC BB.
 
-The testbench has no case for them yet: a case that the RTL fails would fail the function sign-off, so the cases come with the mended rules.
+All cases run at H = 2, so the testbench cannot reach it.
 
 Backpressure
 ------------

@@ -15,7 +15,7 @@ The picture is the routed layout of run 021, release 1.3 (signal and clock wires
 | 1.1 | f28a914 | 32d3416 / 0c7492c | 1.0 with decaps, spare cells and ECO route | run 013: SIGNOFF PASS, 29 passed, own checks 11 of 11 | SIGNOFF PASS, 29 passed, record 16 of 16 |
 | 1.0 | 627213a | 02bbdae / 0c7492c | none | run 011: SIGNOFF PASS, 29 passed, own checks 11 of 11 | SIGNOFF PASS, 29 passed, record 16 of 16 |
 
-Release 1.3 changes the LE acquisition (specification, `LE_PREAMBLE` and Entering `LE_TRACK`; run record 021) and carries release 1.2's interrupt-cause rule in the RTL (`ID` 0x444D_0003), so it is laid out again from the RTL. Commits after 1998fdf change only documents, run records, the model's tests and its rate script; RTL, flow and sign-off configuration are 1998fdf's. The scripts, patches and sign-off configuration of release 1.2's metal-only revision (`eco/`, `signoff/demod_r12.toml`, `designs/demod_r12.json`, `scripts/check_views_equal.py`, `scripts/layer_diff.py`, `scripts/wire_diff.py`) stay in the tree as its record, outside the build and CI, and run at commit b098068.
+Release 1.4, now on main, opens block 1 of `LE_TRACK` with the access-address span (specification, `LE_TRACK`; run record 023), which mends LE losses near zero offset and with other access addresses; `ID` reads 0x444D_0004. Its RTL is that of commit 6304fbb, and run 023 lays it out again; until that run's sign-off is recorded here, release 1.3 is the last signed-off release. Release 1.3 changed the LE acquisition (specification, `LE_PREAMBLE` and Entering `LE_TRACK`; run record 021) and carried release 1.2's interrupt-cause rule in the RTL (`ID` 0x444D_0003). The scripts, patches and sign-off configuration of release 1.2's metal-only revision (`eco/`, `signoff/demod_r12.toml`, `designs/demod_r12.json`, `scripts/check_views_equal.py`, `scripts/layer_diff.py`, `scripts/wire_diff.py`) stay in the tree as its record, outside the build and CI, and run at commit b098068.
 
 `signoff run --record` writes `runs/signoff.csv` from each release's database. The hand-off views are not committed. Release 1.0 is rebuilt by `make gds views NUM_CORES=14` at 627213a, but its sign-off configuration predates the outline goals of the current lock, so `signoff lock`, and with it `make signoff`, fails there.
 
@@ -29,7 +29,7 @@ Figures are those of run 021 (release 1.3: `make signoff NUM_CORES=14 SIGNOFF_AR
 | Bench | all pass | 15 of 15 items, eleven runs |
 | Mutants | 85% of 30, 70% of 20 | 30 of 30, 20 of 20 in control logic |
 | Coverage | 90% of lines and branches | 99.3% of lines, 98.2% of branches |
-| Decode rates at H = 2 | specification, Usable offset range | LE S=2 96% to 100% and S=8 96% to 100% within +/- 25 kHz at 9 dB with the default access address, 94% to 98.5% for clean packets at +/- 1 kHz; 8.5% to 100% over sixteen other legal addresses (run record 022, reference model) |
+| Decode rates at H = 2 | specification, Usable offset range | release 1.4's rules: LE S=2 at least 99% and S=8 at least 99.5% within +/- 25 kHz at 9 dB except 98.5% at 2.5 kHz; clean packets 99% to 100% at 0 to 2 kHz and 94.5% to 98.5% at 2.5 kHz; 98% to 100% over sixteen legal addresses (run record 023, reference model) |
 | Size | about 50,000 cells | 77,468 after synthesis at H = 2, 85,888 placed |
 | Core clock at SS, 5% OCV, 30 ps | 1.0 GHz | setup +19.4 ps (func), +4.59 ns (shift) |
 | Fabric clock, 75 ps | 400 MHz | met |
@@ -59,7 +59,7 @@ None of these is a sign-off check.
 - `FREQ_HYPOTHESES` is 2, so acquisition falls short of both standards (run 001; specification, Block sums and hypotheses).
 - The synthesized size is well above the planned 50,000 cells (run 021).
 - The bench takes 172 s of simulation for its eleven runs against the suggested 40 s (function sign-off of release 1.3's sources).
-- LE acquisition loses packets in three cases of one set of rules (specification, ``LE_PREAMBLE`` and Entering ``LE_TRACK``; run record 022): 0.5 to 3 kHz from zero offset the symbol timing taken on entering ``LE_TRACK`` can fall anywhere in the symbol (S=2 96% to 98%, S=8 96% to 97.5% at 9 dB, clean packets 94% to 98.5% at 1 kHz); with other legal access addresses the head test can fire one or more repeats before the head (4510BDF0 decodes 8.5% to 13%, 2240CC4B 61% to 67.5%, 7922E4F1 66%); and at H = 8 near +/- 93 kHz, midway between two bins, 18.5% of S=2 and 8% of S=8 packets are lost at 9 dB. The product runs at H = 2. One example of each is a strict expected failure of the model tests (verification note, Known misses of the LE acquisition). A prototype of the reference model that finds the head end from the access-address symbols after it (run record 022, with its patch) decodes all three examples and meets the specified rates with every tested address, but it no longer checks the access-address bits inside its 32 matched symbols exactly, so it is not taken into the specification, model or RTL.
+- LE acquisition still loses clean packets near 2.5 kHz from zero offset (94.5% to 98.5%; 98.5% at 9 dB, below the 99% of S=8), where the preamble peak locks to the phase next to the symbol boundary and the head is missed, and at H = 8 near +/- 93 kHz, midway between two bins (85.5% of S=2 and 92% of S=8 at 9 dB); run record 023. The H = 8 example is a strict expected failure of the model tests (verification note, Known miss of the LE acquisition). The product runs at H = 2.
 - Dynamic drop is not judged (integration note, Decoupling).
 - The SRAMs have typical views only, so their timing, power and IR drop are estimates (integration note, SRAM views).
 - The shift-mode SDC and the sign-off's crossing list name the flops at the ends of the scan chains, which the scan stitch orders by placement. Each new layout must set them again. Run 021 failed crossings and shift-mode output hold until they were set (run record 021).
