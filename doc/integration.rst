@@ -232,7 +232,7 @@ Each domain has one synchronous, active-low reset, and either may be asserted al
 Scan
 ----
 
-The block has ten scan chains from ``scan_in[k]`` to ``scan_out[k]``, all shifted by the one ``scan_en``. They are stitched after placement in placement order, and hold 1,616 to 1,617 flops each (run 021). Five of them change clock domain once and carry a lockup latch at the change. Chain 4 starts on a ``fabric_clk`` flop, and chains 1, 2, 3 and 5 end on one; the shift-mode constraints time ``scan_in[4]``, ``scan_out[1]``, ``scan_out[2]``, ``scan_out[3]`` and ``scan_out[5]`` on ``fabric_clk`` and the other scan ports on ``core_clk``. The chain ends follow the placement, so a new layout can move them; the shift-mode constraints and the crossing list then name the new ends.
+The block has ten scan chains from ``scan_in[k]`` to ``scan_out[k]``, all shifted by the one ``scan_en``. They are stitched after placement in placement order, and hold 1,630 to 1,631 flops each, 16,303 in all (run 023). Four of them change clock domain once and carry a lockup latch at the change. Chain 4 starts on a ``fabric_clk`` flop, and chains 2, 3 and 5 end on one; the shift-mode constraints time ``scan_in[4]``, ``scan_out[2]``, ``scan_out[3]`` and ``scan_out[5]`` on ``fabric_clk`` and the other scan ports on ``core_clk``. The chain ends follow the placement, so a new layout can move them; the shift-mode constraints and the crossing list then name the new ends.
 
 - Shift runs at 100 MHz with ``core_clk`` and ``fabric_clk`` in phase. The clock gates are open while ``scan_en`` is high.
 - The ASAP7 scan flop has only a QN output, so every flop inverts the data that passes it. The pattern generator must take the inversion of each chain from the stitched netlist.
@@ -263,7 +263,7 @@ Spare cells are placed for later changes in the metal layers only. They stand in
    * - ``TIELOx1``, each holding up to 13 spare inputs low
      - 4
 
-Every input is tied low and every output is open. The gates and ties are ``dont_touch``, and so are the tie nets. The flops take ``core_clk`` from the tree, with D, SI and SE tied low, and are on no scan chain. Their instance names start with ``spare_c`` and the cluster number. The clusters are created after global placement and legalised with the rest, so a cluster spreads over a few rows. Release 1.2 used 68 of the gates and one buffer (Revision 1.2 below), and release 1.3 uses none. The table below gives each cluster's extent in the final database of run 013, as ``make spare-report`` prints it (32 clusters, 864 cells, 1.0% of the block's cells).
+Every input is tied low and every output is open. The gates and ties are ``dont_touch``, and so are the tie nets. The flops take ``core_clk`` from the tree, with D, SI and SE tied low, and are on no scan chain. Their instance names start with ``spare_c`` and the cluster number. The clusters are created after global placement and legalised with the rest, so a cluster spreads over a few rows. Release 1.2 used 68 of the gates and one buffer (Revision 1.2 below), and releases 1.3 and 1.4, laid out again from the RTL, use none. The table below gives each cluster's extent in the final database of run 013, as ``make spare-report`` prints it (32 clusters, 864 cells, 1.0% of the block's cells).
 
 .. list-table::
    :header-rows: 1
@@ -406,7 +406,7 @@ A metal-only change connects a spare by cutting its input from the tie net and r
 Revision 1.2
 ~~~~~~~~~~~~
 
-Release 1.2 (commit b098068, with the same sources as b69f110) is the first change carried by the spares. Release 1.3 is laid out again from the RTL, which now holds this change, so its spares are all free. The revision's scripts stay in ``eco/`` as the record of release 1.2 and run at b098068. ``eco/revision.tcl`` takes 68 gates and one buffer from 11 clusters in the two southern rows of clusters, nearest the configuration unit, and no flop. In the clean builds of runs 019 and 020 it used these cells, the same ones as on the base of run 016:
+Release 1.2 (commit b098068, with the same sources as b69f110) is the first change carried by the spares. Releases 1.3 and 1.4 are laid out again from the RTL, which now holds this change, so their spares are all free. The revision's scripts stay in ``eco/`` as the record of release 1.2 and run at b098068. ``eco/revision.tcl`` takes 68 gates and one buffer from 11 clusters in the two southern rows of clusters, nearest the configuration unit, and no flop. In the clean builds of runs 019 and 020 it used these cells, the same ones as on the base of run 016:
 
 .. list-table::
    :header-rows: 1

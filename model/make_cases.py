@@ -381,50 +381,6 @@ def case_le_addresses():
 
 
 CASES = {
-    0x4DA4F9F0: (0x6A09E667, (
-        (32, "", 279, Impairments(592, 12569, 3.771, 0.729)),
-        (31, "", 242, Impairments(1082, 12051, 0.591, 0.433)),
-        (5, "7c25", 399, Impairments(529, 4060, 5.832, 0.070)),
-        (23, "9459", 668, Impairments(679, -12427, 1.449, 0.670)),
-        (35, "", 530, Impairments(583, -8767, 6.093, 0.564)),
-        (22, "71", 655, Impairments(560, -9045, 4.512, 0.781)),
-        (30, "04", 219, Impairments(1153, -16458, 6.206, 0.852)),
-        (15, "6890", 343, Impairments(1006, 2990, 3.579, 0.874)))),
-    0x1A6916C1: (0x3C6EF373, (
-        (31, "", 242, Impairments(1082, 12051, 0.591, 0.433)),
-        (23, "9459", 668, Impairments(679, -12427, 1.449, 0.670)),
-        (35, "", 530, Impairments(583, -8767, 6.093, 0.564)),
-        (20, "2800", 100, Impairments(868, -11336, 1.213, 0.991)),
-        (3, "3ec8", 357, Impairments(1093, -16309, 5.451, 0.326)),
-        (2, "", 623, Impairments(1151, -10290, 3.042, 0.789)),
-        (15, "ec", 338, Impairments(903, 15753, 3.211, 0.535)),
-        (11, "", 411, Impairments(1077, -16814, 0.541, 0.455)))),
-    0x38D048EB: (0x1F83D9AB, (
-        (28, "", 692, Impairments(1289, -7252, 5.466, 0.391)),
-        (23, "9459", 668, Impairments(679, -12427, 1.449, 0.670)),
-        (20, "2800", 100, Impairments(868, -11336, 1.213, 0.991)),
-        (33, "c3", 240, Impairments(1213, -17296, 3.445, 0.634)),
-        (3, "0518", 375, Impairments(1447, 17400, 0.006, 0.453)),
-        (8, "", 249, Impairments(1135, 8815, 5.860, 0.040)),
-        (6, "e6", 410, Impairments(729, -5006, 3.735, 0.279)),
-        (31, "ba", 176, Impairments(797, 559, 2.710, 0.308)))),
-}
-
-
-def address_case(address):
-    seed, packets = ADDRESS_CASES[address]
-
-    def case():
-        plan = Plan(samples=9000, seed=seed)
-        plan.registers = {0x018: address}
-        for tag, data, start, impairments in packets:
-            plan.add(tag, transmitter.le_coded_packet(bytes.fromhex(data), tag, 2, access_address=address),
-                     start, impairments)
-        return plan
-    return case
-
-
-CASES = {
     "basic": case_basic,
     "workload": case_workload,
     "le_coding": case_le_coding,
