@@ -47,7 +47,7 @@ Runs
      - le_coding
      - one transfer a cycle
      - always high
-     - S=8 and S=2 frames back to back on one stream, an empty PDU, and a second frame 150 us after the first ends (R1, R2, P1, P2). Payloads of 5 and 6 bytes leave six and seven bytes staged for the final flush, and a weak S=2 packet sits at the decoding limit, where this draw of it gives no beat. Another weak S=2 packet, on tag 22, decodes only with the full branch metric on every path metric. An LE stream receives a second frame after its first, and an 802.15.4 preamble outlasts the detector's count, so both need the windows cleared after a mode is left.
+     - S=8 and S=2 frames back to back on one stream, an empty PDU, and a second frame 150 us after the first ends (R1, R2, P1, P2). Payloads of 5 and 6 bytes leave six and seven bytes staged for the final flush, and a weak S=2 packet sits at the decoding limit, where this draw of it gives no beat. Two more weak S=2 packets, on tags 18 and 22, decode only with the full branch metric on every path metric. An LE stream receives a second frame after its first, and an 802.15.4 preamble outlasts the detector's count, so both need the windows cleared after a mode is left.
    * - ``strong_weak``
      - strong_weak
      - one transfer a cycle
@@ -230,9 +230,13 @@ Mutants
 
 The sign-off mutant check runs every bench run on every drawn mutant of the RTL. It must catch 26 of the 30 mutants drawn over all modules and 14 of the 20 drawn in control logic.
 
-The RTL of release 1.4 draws other mutants than that of release 1.3, whose 30 and 20 were all caught. On this release's sources, before the packet below was added, ``signoff run signoff/demod.toml -j 4 --only lock,design,bench,coverage,mutants`` caught 29 of 30 and 20 of 20. Mutant 9 of the draw over all modules survived: it holds bit 0 of the branch metric at 0 in ``previous0 + 10'(branch_metric[pair])`` of the add-compare-select (``rtl/demod_viterbi_acs.sv``, line 71). Where a state's first predecessor wins, its new path metric is then one lower for an odd branch metric. The decision takes the exact margin, so only the metrics drift, and only weak packets show it. We drew weak S=2 and S=8 packets into the noise of ``le_coding`` and ran each through the reference model and through a copy of it with the mutant's metric, kept outside the repository, and took one that the model decodes and the copy loses: tag 22, a 3-byte S=2 payload at amplitude 50.1 against noise of 28 a rail, -5.9 kHz. With the mutant applied by hand to a copy of the RTL, the bench check of this release's testbench failed that run alone::
+The RTL of release 1.4 draws other mutants than that of release 1.3, whose 30 and 20 were all caught. On this release's sources ``signoff run signoff/demod.toml -j 4 --only lock,design,bench,coverage,mutants`` caught 29 of 30 and 20 of 20. Mutant 9 of the draw over all modules survived. The check reports it as ``branch_metric[0] stuck at 0 in 'previous0 + 10'(branch_metric[pair])'`` (``rtl/demod_viterbi_acs.sv``, line 71). In the check's mutated netlist it holds at 0 bit 0 of the branch metric in the first candidate of next state 4 alone, the one from state 0, so where that candidate wins, state 4's new path metric is one lower for an odd branch metric. The decision takes the exact margin, so only the metrics drift, and only weak packets show it.
 
-    fail run/test=le_coding: BENCH FAIL epoch 0 tid 22 ended after 0 of 3 beats, next expected 16 1 0 00 0016021f00078af6
+We drew weak S=2 and S=8 packets into the noise of ``le_coding`` and ran each through the reference model and through a copy of it with such a metric, kept outside the repository. The first copy lowered the metric in every state, and its packet (tag 22, a 3-byte S=2 payload at amplitude 50.1 against noise of 28 a rail, -5.9 kHz) failed a hand-mutated copy of the RTL with the same wide change, but the whole sign-off of run 023 still reported mutant 9 alive, since the drawn mutant touches state 4 alone. The second copy lowers state 4's metric alone, and its packet went on tag 18 (a 3-byte S=2 payload at amplitude 53.5, +3.8 kHz). With the mutant applied by hand to a copy of the RTL as the check's netlist has it, ``candidate0`` of state 4 alone, the bench check of this release's testbench failed that run alone::
+
+    fail run/test=le_coding: BENCH FAIL epoch 0 tid 18 ended after 0 of 3 beats, next expected 12 1 0 00 00120220000be2d2
+
+Both packets stay in the case.
 
 The carry-save products of the front end brought one new survivor, mutant 11 of the draw over all modules. It holds bit 3 of ``first[22:0] & second[22:0]`` in ``compress`` at 0, in the compressor that adds partial-product rows 0, 1 and 2 of the sine product of yQ (``sine_carry_q``). We traced its effect with a copy of the reference model, kept outside the repository, whose front end adds the carry-save rows bit by bit with and without the stuck bit:
 

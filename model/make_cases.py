@@ -144,11 +144,14 @@ def case_le_coding():
     plan.add(27, le(generator, 2, 27, 2, **options), 1544, Impairments(47, 6e3, 0.9, 0.18, 9),
              expect_status=STATUS_NONE)
 
-    # Weak S=2 packet that decodes only where every path metric takes its full branch metric: with
-    # the metric of a state's first predecessor one lower for an odd branch metric, the frame
-    # comes out otherwise (run record 023).
+    # Weak S=2 packets that decode only where every path metric takes its full branch metric:
+    # with the metric from a state's first predecessor one lower for an odd branch metric, in
+    # every state (tag 22) or in state 4 alone (tag 18), the frame comes out otherwise (run record
+    # 023).
     plan.add(22, transmitter.le_coded_packet(bytes.fromhex("9e26e2"), 22, 2, **options), 4266,
              Impairments(50.1, -5887, 5.354, 0.577, 7.3))
+    plan.add(18, transmitter.le_coded_packet(bytes.fromhex("7b8697"), 18, 2, **options), 10195,
+             Impairments(53.5, 3787, 6.128, 0.693, -14.8))
 
     # LE pair on tag 3
     end = plan.add(3, le(generator, 0, 3, 2, **options), 300, Impairments(600, -10e3, 2.5, 0.35))
@@ -163,6 +166,7 @@ def case_le_coding():
     plan.noise[17] = 20
     plan.noise[27] = 28
     plan.noise[22] = 28
+    plan.noise[18] = 28
     return plan
 
 

@@ -27,7 +27,7 @@ Tests
 - Cases, each packet drawn at random and kept where the model of commit b1ac2cf lost it: ``le_strong`` gains 13 clean packets 0.5 to 2 kHz from zero offset (7 empty S=8, 6 S=2 PDUs; the drawing found 12 of 1,500 S=8 and 20 of 1,500 S=2 packets lost by the previous rules and decoded by the new), and ``le_addresses`` holds 8 packets for each of 4DA4F9F0, 1A6916C1 and 38D048EB (bits 3:0 = 0000, 0001, 1011; of 220 valid draws for each, the previous rules lost 197, 86 and 65 that the new rules decode). A new case event writes a register while no sample is offered, so one run covers the three addresses; the bench has twelve runs, the sign-off's limit.
 - The previous RTL failed ``le_strong`` on all 13 new tags, ``le_addresses`` on 16 tags, and ``le_coding`` on tag 27 (verification note, Access-address span).
 - ``le_coding``'s weak tag 27 (about 1.5 dB) is no longer decoded. Over 300 packets a point at 0, 1, 2 and 3 dB and 0, 6 and 13 kHz (S=2 and S=8, amplitude 600, scratch grid) the new rules decode 97.7% to 100% against 95.0% to 100% before, and never fewer at a point.
-- The function sign-off of the new sources (``signoff run signoff/demod.toml -j 4 --only lock,design,bench,coverage,mutants``) passed with coverage of 99.35% of lines and 98.19% of branches and 29 of 30 and 20 of 20 mutants caught. Mutant 9 (bit 0 of the branch metric held at 0 in the first candidate of the add-compare-select) survived; a weak S=2 packet on tag 22 of ``le_coding`` now catches it (verification note, Mutants).
+- The function sign-off of the new sources (``signoff run signoff/demod.toml -j 4 --only lock,design,bench,coverage,mutants``) passed with coverage of 99.35% of lines and 98.19% of branches and 29 of 30 and 20 of 20 mutants caught. Mutant 9 (bit 0 of the branch metric held at 0 in the first candidate of next state 4 in the add-compare-select) survived. A weak S=2 packet on tag 22 of ``le_coding`` caught a wider hand-made version (every state) but not the drawn one, which survived the whole sign-off of this run too; a second weak packet on tag 18 fails the bench against the drawn mutant applied by hand (verification note, Mutants).
 - ``make bench`` on the new sources: SIGNOFF PARTIAL with lock, design and bench passed (16 of 16 items), 224 s of processor time for the twelve runs.
 
 Decode rates
