@@ -65,6 +65,88 @@ Decode rates
 
 The 2.5 kHz losses come from another cause. In the traced losses (clean S=2 and S=8 packets at 2.4 to 2.6 kHz) the preamble peak locked to the phase next to the symbol boundary (level 47 against 42 at the aligned phase), the head was checked only there and missed, the preamble timer ran out, and the stream found the preamble again inside the access address, about 92 symbols after the head. The previous rules lose the same packets.
 
+Layout
+------
+
+A clean clone of 6304fbb beside the locked copy, ``make signoff NUM_CORES=14`` from an empty build (times UTC):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Stage
+     - Ended
+   * - Synthesis (78,300 cells in Yosys' count, 78,290 in the sign-off's)
+     - 22:21:23
+   * - Floorplan, scan swap, supply grid
+     - 22:23:02
+   * - Global placement, scan stitch (10 chains of 16,303 flops, 4 lockup latches), detailed placement with 32 spare clusters of 27 cells
+     - 22:36:52
+   * - Clock tree (``Mirrored 29693 instances``; setup -0.55 ps after its repair)
+     - 22:40:46
+   * - Global route with 18,616 decaps (150 pF) and 1,715 hold buffers (setup +4.9 ps, hold -0.1 ps after its repair)
+     - 22:56:22
+   * - Detailed route: 7 passes (21,591, 2,187, 1,482, 46, 3, 3, 0 markers), 1 h 04 min, 37.9 GB at most
+     - 00:01:04
+   * - ECO (428 cells given their RVT twin for hold, 10 endpoints left under 8 ps; setup +27.7 ps, hold +5.8 ps, nothing missed, so no repair and no second route), finish, GDS, views
+     - 00:11
+
+The scan chain ends were read from the stitched database (``4_scan.odb``) while the route ran, by walking each chain from its ``scan_in`` port: chains 2, 3 and 5 end on ``fabric_clk`` flops (``previous_revisit_errors[13]``, ``previous_frames[11]``, ``held_settings[47]``) and chain 4 starts on ``register_address[5]``. Commit df446a9 sets the shift SDC and the crossing list to them before the sign-off. The run's own sign-off step was stopped as it began, and ``make signoff NUM_CORES=14 SIGNOFF_ARGS=--record`` at 95f0071 in the same clone (00:11 to 00:44) rebuilt nothing of the flow and gave::
+
+    signoff: SIGNOFF PASS demod: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+    signoff: scan_shift passed (267 s): scan_shift: PASS 10 chains, 1630..1631 flops, 3478 shift cycles (266 s)
+    signoff: four_state passed (52 s): four_state: PASS no judged output unknown after reset; 615 core and 246 fabric edges, sample_tready rose 130 cycles after the core reset release (51 s)
+    signoff: context_loop passed (61 s): context_loop: PASS context loop at most 23 cycles (bound 47) over 480 accepted samples (61 s)
+    signoff: m7_tracks passed (6 s): m7_tracks: PASS 0 shapes on 1196 reserved tracks
+    signoff: slvt_share passed (7 s): slvt_share: PASS 6.04% of 86766 logic cells are SLVT (limit 25%)
+    signoff: port_skew passed (44 s): port_skew: PASS skew in ps sample 14.3, frame 8.0, ahb 4.6, each register within its limit of the mean (slow corner)
+    signoff: port_skew_fast passed (47 s): port_skew: PASS skew in ps sample 11.6, frame 7.1, ahb 4.7, each register within its limit of the mean (fast corner)
+    signoff: chain_balance passed (6 s): SCAN CHECK PASSED
+    signoff: utilization passed (7 s): FLOORPLAN CHECK PASSED
+    signoff: views_lef passed (3 s): LEF CHECK PASSED
+    signoff: views_liberty passed (115 s): LIBERTY CHECK PASSED at corner ff
+    signoff: 0 own checks failed outside signoff/pending
+
+The bench passed twelve runs (16 of 16 items), gate-level simulation twelve runs from four starts on the synthesized and the final netlist (96 runs), and the RTL match and equivalence passed. Coverage was 99.35% of lines and 98.19% of branches. Mutants: 29 of 30 over all modules, with mutant 9 alive, and 20 of 20 in control logic; the tag 18 packet that catches mutant 9 came after this record (Tests above).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Release 1.3 (run 021)
+     - Release 1.4 (run 023)
+   * - Setup at SS / TT / FF
+     - +19.4 / +128.7 / +185.4 ps
+     - +19.6 / +140.7 / +194.5 ps
+   * - Hold at SS / TT / FF
+     - +20.0 / +11.5 / +6.7 ps
+     - +21.0 / +13.0 / +5.8 ps
+   * - Setup in shift mode at SS
+     - +4.59 ns
+     - +4.58 ns
+   * - Static drop on VDD / VSS
+     - 1.14% / 1.09%
+     - 1.14% / 1.09%
+   * - Power at the workload
+     - 112.6 mW
+     - 113.1 mW
+   * - Cells after synthesis / placed
+     - 77,468 / 85,888
+     - 78,290 / 86,766
+   * - SLVT share
+     - 4.51%
+     - 6.04%
+   * - Wire / vias
+     - 452,746 um / 829,679
+     - 460,327 um / 839,002 (vias after detailed route)
+   * - Decaps
+     - 18,444
+     - 18,616
+   * - Router time and markers
+     - 1 h 51 min, 0
+     - 1 h 04 min, 0
+
+The worst setup path at SS runs from ``frame_tready`` to ``u_output_fifo.frame_tdata[62]``, and the worst hold at FF from ``u_traceback.g_stage_slot[17].stage_data[11]`` to the scan input of ``u_traceback.g_stage_slot[34].stage_data[10]``. The SRAM views are typical only, so the timing through them, power and drop are estimates. The pictures in ``doc/`` come from ``make pictures`` on this database.
+
 What is open
 ------------
 

@@ -2,54 +2,55 @@
 
 Dittany-DEMOD is the multichannel Bluetooth LE Coded and IEEE 802.15.4 demodulator of a long-range IoT gateway SoC. It listens on all 40 LE channels and all 16 802.15.4 channels at once: the channelizer sends 48 streams of 12-bit I/Q at 16 MS/s each on one AXI4-Stream, and the block returns decoded, CRC-checked frames on a 64-bit AXI4-Stream, configured over AHB-Lite. It is one flat macro (`demod`) on ASAP7 at a 1.0 GHz core clock, with ten SRAM macros.
 
-![Routed layout of run 021](doc/routed.png)
+![Routed layout of run 023](doc/routed.png)
 
-The picture is the routed layout of run 021, release 1.3 (signal and clock wires, without fill cells or supply grid). The three context macros sit at the north-west, the six window macros along the north centre over the correlator, and the traceback macro at the north-east. Samples enter on the west edge and frames leave on the east edge. The placement coloured by unit is in `doc/placement_units.png` (run 021).
+The picture is the routed layout of run 023, release 1.4 (signal and clock wires, without fill cells or supply grid). The three context macros sit at the north-west, the six window macros along the north centre over the correlator, and the traceback macro at the north-east. Samples enter on the west edge and frames leave on the east edge. The placement coloured by unit is in `doc/placement_units.png` (run 023).
 
 ## Releases
 
 | Release | Commit | Flow / RTL | Base | `make signoff` | `signoff run --release` |
 |---|---|---|---|---|---|
+| 1.4 | RELEASE_COMMIT | 6304fbb (shift SDC and crossing list df446a9) | none, laid out from the RTL | run 023: SIGNOFF PASS, 28 passed with `--record`, own checks 11 of 11 | RELEASE_RUN |
 | 1.3 | 1998fdf | 75c12e5 (shift SDC and crossing list 29d0aca) | none, laid out from the RTL | run 021: SIGNOFF PASS, 28 passed with `--record`, own checks 11 of 11 | SIGNOFF PASS, 29 passed, record 16 of 16 (run 021) |
 | 1.2 | b098068 | b69f110 / 0c7492c with `eco/` | 1.1, metal layers only | run 020, one clean make: SIGNOFF PASS, 29 passed, own checks 13 of 13 (run 019, same sources over three commits: 30 passed) | SIGNOFF PASS, 30 passed, record 16 of 16 (run 020) |
 | 1.1 | f28a914 | 32d3416 / 0c7492c | 1.0 with decaps, spare cells and ECO route | run 013: SIGNOFF PASS, 29 passed, own checks 11 of 11 | SIGNOFF PASS, 29 passed, record 16 of 16 |
 | 1.0 | 627213a | 02bbdae / 0c7492c | none | run 011: SIGNOFF PASS, 29 passed, own checks 11 of 11 | SIGNOFF PASS, 29 passed, record 16 of 16 |
 
-Release 1.4, now on main, opens block 1 of `LE_TRACK` with the access-address span (specification, `LE_TRACK`; run record 023), which mends LE losses near zero offset and with other access addresses; `ID` reads 0x444D_0004. Its RTL is that of commit 6304fbb, and run 023 lays it out again; until that run's sign-off is recorded here, release 1.3 is the last signed-off release. Release 1.3 changed the LE acquisition (specification, `LE_PREAMBLE` and Entering `LE_TRACK`; run record 021) and carried release 1.2's interrupt-cause rule in the RTL (`ID` 0x444D_0003). The scripts, patches and sign-off configuration of release 1.2's metal-only revision (`eco/`, `signoff/demod_r12.toml`, `designs/demod_r12.json`, `scripts/check_views_equal.py`, `scripts/layer_diff.py`, `scripts/wire_diff.py`) stay in the tree as its record, outside the build and CI, and run at commit b098068.
+Release 1.4 opens block 1 of `LE_TRACK` with the access-address span (specification, `LE_TRACK`; run record 023), which mends LE losses near zero offset and with other access addresses; `ID` reads 0x444D_0004. Its RTL is that of commit 6304fbb, laid out again in run 023; later commits up to the release change tests, cases, documents and the shift SDC and crossing list only. Release 1.3 changed the LE acquisition (specification, `LE_PREAMBLE` and Entering `LE_TRACK`; run record 021) and carried release 1.2's interrupt-cause rule in the RTL (`ID` 0x444D_0003). The scripts, patches and sign-off configuration of release 1.2's metal-only revision (`eco/`, `signoff/demod_r12.toml`, `designs/demod_r12.json`, `scripts/check_views_equal.py`, `scripts/layer_diff.py`, `scripts/wire_diff.py`) stay in the tree as its record, outside the build and CI, and run at commit b098068.
 
 `signoff run --record` writes `runs/signoff.csv` from each release's database. The hand-off views are not committed. Release 1.0 is rebuilt by `make gds views NUM_CORES=14` at 627213a, but its sign-off configuration predates the outline goals of the current lock, so `signoff lock`, and with it `make signoff`, fails there.
 
 ## Targets
 
-Figures are those of run 021 (release 1.3: `make signoff NUM_CORES=14 SIGNOFF_ARGS=--record` at 29d0aca on the layout built from 75c12e5, whose flow and RTL equal 1998fdf's) unless a row names another run.
+Figures are those of run 023 (release 1.4: `make signoff NUM_CORES=14 SIGNOFF_ARGS=--record` at 95f0071 on the layout built from 6304fbb, whose flow and RTL equal the release's) unless a row names another run.
 
 | Target | Limit | Measured |
 |---|---|---|
 | Throughput | 768 MS/s | 768 MS/s |
-| Bench | all pass | 15 of 15 items, eleven runs |
-| Mutants | 85% of 30, 70% of 20 | 30 of 30, 20 of 20 in control logic |
-| Coverage | 90% of lines and branches | 99.3% of lines, 98.2% of branches |
+| Bench | all pass | 16 of 16 items, twelve runs |
+| Mutants | 85% of 30, 70% of 20 | 29 of 30 (mutant 9 survived; a packet added after the record catches it), 20 of 20 in control logic |
+| Coverage | 90% of lines and branches | 99.4% of lines, 98.2% of branches |
 | Decode rates at H = 2 | specification, Usable offset range | release 1.4's rules: LE S=2 at least 99% and S=8 at least 99.5% within +/- 25 kHz at 9 dB except 98.5% at 2.5 kHz; clean packets 99% to 100% at 0 to 2 kHz and 94.5% to 98.5% at 2.5 kHz; 98% to 100% over sixteen legal addresses (run record 023, reference model) |
-| Size | about 50,000 cells | 77,468 after synthesis at H = 2, 85,888 placed |
-| Core clock at SS, 5% OCV, 30 ps | 1.0 GHz | setup +19.4 ps (func), +4.59 ns (shift) |
+| Size | about 50,000 cells | 78,290 after synthesis at H = 2, 86,766 placed |
+| Core clock at SS, 5% OCV, 30 ps | 1.0 GHz | setup +19.6 ps (func), +4.58 ns (shift) |
 | Fabric clock, 75 ps | 400 MHz | met |
-| Hold, every mode and corner | met | +6.7 ps at FF |
-| Clocks | tree built, slew, port-register spread | pass, 16,247 clock pins, clock slew at most 39.3 ps at TT |
+| Hold, every mode and corner | met | +5.8 ps at FF |
+| Clocks | tree built, slew, port-register spread | pass, 16,381 clock pins, clock slew at most 34.0 ps at TT |
 | Utilization at start | 46% | 46% with scan flops, 50% after routing |
 | Outline | 3:2, long side east-west, fixed at RTL freeze | die 229.608 x 153.090 um, core 225.288 x 148.770 um |
 | Electrical | Liberty's slew, capacitance and fanout | met |
-| Routing | no violation, open or short | 0 markers, 0 opens of 85,391 nets, 452,746 um |
+| Routing | no violation, open or short | 0 markers, 0 opens of 86,251 nets, 460,327 um |
 | DRC | the flow's deck, no rule beyond a stock block's | 0 judged markers |
 | LVS | every pin on its net | pass |
 | Static IR drop (requirement) | 2% per rail | 1.14% on VDD, 1.09% on VSS (estimate) |
-| Decoupling | not a sign-off check | 18,444 decaps, 150 pF (estimate) |
+| Decoupling | not a sign-off check | 18,616 decaps, 150 pF (estimate) |
 | Spare cells | not a sign-off check | 864 in 32 clusters, all free |
-| Power | as reported | 112.6 mW at the workload (estimate) |
-| SLVT share | at most 25% | 4.51% |
-| Scan | ten chains within 5% | 10 chains of 1,616 to 1,617 flops, shift passes |
+| Power | as reported | 113.1 mW at the workload (estimate) |
+| SLVT share | at most 25% | 6.04% |
+| Scan | ten chains within 5% | 10 chains of 1,630 to 1,631 flops, shift passes |
 | Context loop (requirement 7) | within 48 cycles | at most 23 cycles |
 | M7 reserved tracks (requirement 9) | no shape | 0 shapes on 1,196 tracks |
-| Port-register skew | within the limit of the mean | sample 14.1, frame 9.5, AHB 5.6 ps at SS |
+| Port-register skew | within the limit of the mean | sample 14.3, frame 8.0, AHB 4.6 ps at SS |
 | Equivalence, RTL match, structure, crossings, gate-level simulation | sign-off bars | pass |
 
 ## Open items
@@ -57,14 +58,14 @@ Figures are those of run 021 (release 1.3: `make signoff NUM_CORES=14 SIGNOFF_AR
 None of these is a sign-off check.
 
 - `FREQ_HYPOTHESES` is 2, so acquisition falls short of both standards (run 001; specification, Block sums and hypotheses).
-- The synthesized size is well above the planned 50,000 cells (run 021).
-- The bench takes 172 s of simulation for its eleven runs against the suggested 40 s (function sign-off of release 1.3's sources).
+- The synthesized size is well above the planned 50,000 cells (run 023).
+- The bench takes about 200 s of simulation for its twelve runs against the suggested 40 s (run record 023).
 - LE acquisition still loses clean packets near 2.5 kHz from zero offset (94.5% to 98.5%; 98.5% at 9 dB, below the 99% of S=8), where the preamble peak locks to the phase next to the symbol boundary and the head is missed, and at H = 8 near +/- 93 kHz, midway between two bins (85.5% of S=2 and 92% of S=8 at 9 dB); run record 023. The H = 8 example is a strict expected failure of the model tests (verification note, Known miss of the LE acquisition). The product runs at H = 2.
 - Dynamic drop is not judged (integration note, Decoupling).
 - The SRAMs have typical views only, so their timing, power and IR drop are estimates (integration note, SRAM views).
-- The shift-mode SDC and the sign-off's crossing list name the flops at the ends of the scan chains, which the scan stitch orders by placement. Each new layout must set them again. Run 021 failed crossings and shift-mode output hold until they were set (run record 021).
+- The shift-mode SDC and the sign-off's crossing list name the flops at the ends of the scan chains, which the scan stitch orders by placement. Each new layout must set them again: run 021 failed crossings and shift-mode output hold until they were set (run record 021), and run 023 read its ends from the stitched database before its sign-off (run record 023).
 - A real ECO repair reroutes the whole block, about an hour on 14 threads (run 015), and can stop with DRT-1231 on untouched pins several times (run 019). The route that keeps untouched wires left a marker on release 1.2's revision (run 018). So every ECO route changes M1 to M7 and V1 to V6.
-- The clock tree stage's mirroring step breaks ties in an order that varies between runs, so clean builds of one commit on one machine give different layouts and figures (runs 016, 019 and 020; Notes across runs). Release 1.3 was laid out without a fix.
+- The clock tree stage's mirroring step breaks ties in an order that varies between runs, so clean builds of one commit on one machine give different layouts and figures (runs 016, 019 and 020; Notes across runs). Releases 1.3 and 1.4 were laid out without a fix.
 - Figures differ between machines of one kind (Notes across runs).
 
 ## Tools
