@@ -539,6 +539,33 @@ The command ended in SIGNOFF PARTIAL after about 15 minutes, with every check th
 
 Gate-level simulation, equivalence and the layout and timing checks of release 1.3 were not part of this command. They ran in the whole sign-off of run 021 (run record 021), which gave SIGNOFF PASS. There the eleven runs passed from all four starts on the synthesized netlist and on the final netlist (88 runs), the bench and coverage gave the figures above, and the 30 and 20 mutants were caught again.
 
+Release 1.4
+-----------
+
+The whole sign-off of run 023 (run record 023), ``make signoff NUM_CORES=14 SIGNOFF_ARGS=--record`` at commit 95f0071, gave SIGNOFF PASS with these function checks:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check
+     - Result
+   * - Design
+     - 14 of 14 items passed
+   * - Bench
+     - 16 of 16 items passed, 12 of 12 runs BENCH PASS, 768 MS/s
+   * - Coverage
+     - 99.35% of lines (1,998 of 2,011), 98.19% of branches (761 of 775)
+   * - Mutants over all modules
+     - 29 of 30 caught, 1 more proved equivalent (mutant 8); mutant 9 survived (Mutants above)
+   * - Mutants in control logic
+     - 20 of 20 caught
+   * - Gate-level simulation
+     - the twelve runs from four starts on the synthesized and on the final netlist (96 runs)
+   * - RTL match and equivalence
+     - pass
+
+The packet on tag 18 of ``le_coding`` that catches mutant 9 was added after that record, at commit f18a982. ``signoff run signoff/demod.toml --release -j 14 -D build=build/demod`` at commit 9a0e600 on the same database ran every check again and gave SIGNOFF PASS demod, 29 passed, record 16 of 16, with 30 of 30 mutants over all modules caught (mutant 8 proved equivalent) and 20 of 20 in control logic, and the same bench, coverage and gate-level results.
+
 What is not checked
 -------------------
 

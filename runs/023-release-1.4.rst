@@ -145,6 +145,8 @@ The bench passed twelve runs (16 of 16 items), gate-level simulation twelve runs
      - 1 h 51 min, 0
      - 1 h 04 min, 0
 
+The record went into ``runs/signoff.csv`` (commit 9a0e600, release 1.4). With the clone at 9a0e600, ``signoff run signoff/demod.toml --release -j 14 -D build=build/demod --out build/signoff/release`` (00:45 to 01:13) gave ``SIGNOFF PASS demod: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults``, with ``record`` 16 of 16 against the committed figures and 30 of 30 and 20 of 20 mutants caught. ``.ci/run`` from a clean clone of 9a0e600 with an empty HOME ran beside it and passed 10 of 10 steps (00:45 to 01:13).
+
 The worst setup path at SS runs from ``frame_tready`` to ``u_output_fifo.frame_tdata[62]``, and the worst hold at FF from ``u_traceback.g_stage_slot[17].stage_data[11]`` to the scan input of ``u_traceback.g_stage_slot[34].stage_data[10]``. The SRAM views are typical only, so the timing through them, power and drop are estimates. The pictures in ``doc/`` come from ``make pictures`` on this database.
 
 What is open

@@ -10,13 +10,13 @@ The picture is the routed layout of run 023, release 1.4 (signal and clock wires
 
 | Release | Commit | Flow / RTL | Base | `make signoff` | `signoff run --release` |
 |---|---|---|---|---|---|
-| 1.4 | RELEASE_COMMIT | 6304fbb (shift SDC and crossing list df446a9) | none, laid out from the RTL | run 023: SIGNOFF PASS, 28 passed with `--record`, own checks 11 of 11 | RELEASE_RUN |
+| 1.4 | 9a0e600 | 6304fbb (shift SDC and crossing list df446a9) | none, laid out from the RTL | run 023: SIGNOFF PASS, 28 passed with `--record`, own checks 11 of 11 | SIGNOFF PASS, 29 passed, record 16 of 16 (run 023) |
 | 1.3 | 1998fdf | 75c12e5 (shift SDC and crossing list 29d0aca) | none, laid out from the RTL | run 021: SIGNOFF PASS, 28 passed with `--record`, own checks 11 of 11 | SIGNOFF PASS, 29 passed, record 16 of 16 (run 021) |
 | 1.2 | b098068 | b69f110 / 0c7492c with `eco/` | 1.1, metal layers only | run 020, one clean make: SIGNOFF PASS, 29 passed, own checks 13 of 13 (run 019, same sources over three commits: 30 passed) | SIGNOFF PASS, 30 passed, record 16 of 16 (run 020) |
 | 1.1 | f28a914 | 32d3416 / 0c7492c | 1.0 with decaps, spare cells and ECO route | run 013: SIGNOFF PASS, 29 passed, own checks 11 of 11 | SIGNOFF PASS, 29 passed, record 16 of 16 |
 | 1.0 | 627213a | 02bbdae / 0c7492c | none | run 011: SIGNOFF PASS, 29 passed, own checks 11 of 11 | SIGNOFF PASS, 29 passed, record 16 of 16 |
 
-Release 1.4 opens block 1 of `LE_TRACK` with the access-address span (specification, `LE_TRACK`; run record 023), which mends LE losses near zero offset and with other access addresses; `ID` reads 0x444D_0004. Its RTL is that of commit 6304fbb, laid out again in run 023; later commits up to the release change tests, cases, documents and the shift SDC and crossing list only. Release 1.3 changed the LE acquisition (specification, `LE_PREAMBLE` and Entering `LE_TRACK`; run record 021) and carried release 1.2's interrupt-cause rule in the RTL (`ID` 0x444D_0003). The scripts, patches and sign-off configuration of release 1.2's metal-only revision (`eco/`, `signoff/demod_r12.toml`, `designs/demod_r12.json`, `scripts/check_views_equal.py`, `scripts/layer_diff.py`, `scripts/wire_diff.py`) stay in the tree as its record, outside the build and CI, and run at commit b098068.
+Release 1.4 opens block 1 of `LE_TRACK` with the access-address span (specification, `LE_TRACK`; run record 023), which mends LE losses near zero offset and with other access addresses; `ID` reads 0x444D_0004. Its RTL is that of commit 6304fbb, laid out again in run 023; later commits up to the release change tests, cases, documents and the shift SDC and crossing list only, and commits after 9a0e600 change documents only. Release 1.3 changed the LE acquisition (specification, `LE_PREAMBLE` and Entering `LE_TRACK`; run record 021) and carried release 1.2's interrupt-cause rule in the RTL (`ID` 0x444D_0003). The scripts, patches and sign-off configuration of release 1.2's metal-only revision (`eco/`, `signoff/demod_r12.toml`, `designs/demod_r12.json`, `scripts/check_views_equal.py`, `scripts/layer_diff.py`, `scripts/wire_diff.py`) stay in the tree as its record, outside the build and CI, and run at commit b098068.
 
 `signoff run --record` writes `runs/signoff.csv` from each release's database. The hand-off views are not committed. Release 1.0 is rebuilt by `make gds views NUM_CORES=14` at 627213a, but its sign-off configuration predates the outline goals of the current lock, so `signoff lock`, and with it `make signoff`, fails there.
 
@@ -28,7 +28,7 @@ Figures are those of run 023 (release 1.4: `make signoff NUM_CORES=14 SIGNOFF_AR
 |---|---|---|
 | Throughput | 768 MS/s | 768 MS/s |
 | Bench | all pass | 16 of 16 items, twelve runs |
-| Mutants | 85% of 30, 70% of 20 | 29 of 30 (mutant 9 survived; a packet added after the record catches it), 20 of 20 in control logic |
+| Mutants | 85% of 30, 70% of 20 | 30 of 30 and 20 of 20 in the release run at 9a0e600; the `--record` run at 95f0071, before a packet was added for it, left mutant 9 alive |
 | Coverage | 90% of lines and branches | 99.4% of lines, 98.2% of branches |
 | Decode rates at H = 2 | specification, Usable offset range | release 1.4's rules: LE S=2 at least 99% and S=8 at least 99.5% within +/- 25 kHz at 9 dB except 98.5% at 2.5 kHz; clean packets 99% to 100% at 0 to 2 kHz and 94.5% to 98.5% at 2.5 kHz; 98% to 100% over sixteen legal addresses (run record 023, reference model) |
 | Size | about 50,000 cells | 78,290 after synthesis at H = 2, 86,766 placed |
@@ -78,7 +78,7 @@ The project needs the tools of the `chip` machine: OpenROAD and OpenROAD-flow-sc
 
 | Command | What it does |
 |---|---|
-| `make ci` | the CI test (`.ci/run`): model tests, `signoff --only lock,design,bench,coverage,mutants`, the flow to scan stitch, `signoff --early`, floorplan and scan checks; from a clean clone of 1998fdf with an empty HOME, `.ci/run` passed 10 of 10 steps in 26 minutes beside the release run |
+| `make ci` | the CI test (`.ci/run`): model tests, `signoff --only lock,design,bench,coverage,mutants`, the flow to scan stitch, `signoff --early`, floorplan and scan checks; from a clean clone of 9a0e600 with an empty HOME, `.ci/run` passed 10 of 10 steps in 28 minutes beside the release run |
 | `make cases`, `make model-test` | `tests/cases/` from the model, the model's pytest suite |
 | `python3 model/offset_rates.py` | decode rates against carrier offset, and with `--grid addresses` over one legal access address for each value of bits 3:0 (specification, Usable offset range; run record 022) |
 | `make bench` | `signoff --only lock,design,bench` |
