@@ -80,7 +80,7 @@ The project needs the tools of the `chip` machine: OpenROAD and OpenROAD-flow-sc
 |---|---|
 | `make ci` | the CI test (`.ci/run`): model tests, `signoff --only lock,design,bench,coverage,mutants`, the flow to scan stitch, `signoff --early`, floorplan and scan checks; from a clean clone of 9a0e600 with an empty HOME, `.ci/run` passed 10 of 10 steps in 28 minutes beside the release run |
 | `make cases`, `make model-test` | `tests/cases/` from the model, the model's pytest suite |
-| `python3 model/offset_rates.py` | decode rates against carrier offset, and with `--grid addresses` over one legal access address for each value of bits 3:0 (specification, Usable offset range; run record 022) |
+| `python3 model/offset_rates.py` | decode rates against carrier offset, and with `--grid addresses` over one legal access address for each value of bits 3:0 (specification, Usable offset range; run records 022 and 023) |
 | `make bench` | `signoff --only lock,design,bench` |
 | `make synth floorplan scan_swap pdn place scan_stitch detail_place cts global_route detail_route eco finish gds` | the flow stages, each saving its database in `build/demod/` |
 | `ECO=0`, `ECO_HOLD_MARGIN=9`, `ECO_ROUTE=kept` or `all` | ECO with swaps only, with a hold repair to 9 ps at FF, with a route that keeps every untouched wire, or with every signal wire routed again from the guides (the default `full` turns to `all` after a second stop on DRT-1231) |
