@@ -18,7 +18,7 @@ The prototype of run record 022 started the trellis after its span and so compar
 
 RTL: the chip matcher compares the symbols and keeps the counts, which the detector writes into back-word fields that block 1 does not use otherwise (``length[5:0]`` and ``step_index[11:6]``, cleared when the span ends; the head end in ``length[7:6]``). The survivor step takes ``step_index[5:0]`` in block 1, TERM1 comes at ``36 + h``, and the flush is asked from ``4 + h``. The traceback is unchanged. ``ID`` reads 0x444D_0004. Lint with Verilator (``-Wall``) gives the same warnings as before the change.
 
-A variant that checked the head at all four phases of a check sweep, rather than at the middle of the flat top, decoded every packet at 2.5 kHz but lost up to 3.3% more strong clean packets at 13 kHz (150 packets a point, model only, scratch grid), so it was not taken.
+A variant that checked the head at all four phases of a check sweep, rather than at the middle of the flat top, decoded every packet at 2.5 kHz but lost up to 3.3% more strong clean packets at 13 kHz (150 packets a point, model only, scratch grid), so it was not taken. Checking the three phases around the middle gave the same figures. In the five packets that it lost and the rules kept (S=8, amplitude 1800, 13 kHz), it entered ``LE_TRACK`` 64 symbols early, inside the preamble, all five on dual-format streams (tags 9, 19, 24, 29 and 34); the cause was not traced further.
 
 Tests
 -----
