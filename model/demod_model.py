@@ -32,7 +32,7 @@ SPAN_STEPS = 4                                 # block 1 steps whose symbols fin
 SPAN_OFFSETS = 4                               # head ends 0 to 3 repeats after the entry
 SPAN_MISMATCH_LIMIT = 7                        # the mismatch counts saturate here
 PATH_METRIC_START = 64
-HEAD_FIRST_TIMER = 16
+HEAD_FIRST_REPEAT = 2                          # the head is first checked 16 symbols after the relock
 MAX_PEAK_WIDTH = 8
 TAN_SECTOR = 106  # tan(22.5 degrees) * 256
 
@@ -101,6 +101,9 @@ class Stream:
         self.early = 0
         self.peak = 0
         self.aligned_level = 0
+        self.next_aligned = 0
+        self.candidate = None                   # (level, bin, last block sum, c, sweep position)
+        self.zigbee_entry_bin = 0
         self.width = 1
         self.widening = 0
         self.c_done = 0
@@ -298,6 +301,7 @@ class Receiver:
             stream.timer = 0
             stream.width = 1
             stream.widening = 1
+            stream.candidate = None
             return
 
         # flat top of the preamble peak
@@ -309,13 +313,26 @@ class Receiver:
 
         if phase == stream.track_phase:
             stream.timer += 1
-        check_phase = (stream.track_phase + ((stream.width - 1) >> 1)) & 3
-        if phase == check_phase and stream.timer > 0 and stream.timer % 8 == 0:
-            if (stream.timer >= HEAD_FIRST_TIMER and pattern == ACCESS_HEAD_PATTERN
-                    and magnitude >= self.head_threshold() and self.head_level_hit(stream, level)):
-                last_block = self.correlator.last_block_sum(chips_i, chips_q, ACCESS_HEAD_PATTERN)
-                self.enter_le_track(stream, bin_index, last_block)
-                return
+
+        # The check sweep of a repeat is the four windows that end 4 samples before the middle of
+        # the flat top to 8 samples after it, at sweep positions 0 to 3; position 1 is the middle.
+        update = 4 * stream.timer + ((phase - stream.track_phase) & 3) - ((stream.width - 1) >> 1) + 1
+        repeat, position = update >> 5, update & 31
+        if repeat >= HEAD_FIRST_REPEAT and position < 4:
+            if position == 1:
+                stream.next_aligned = level
+            if (pattern == ACCESS_HEAD_PATTERN and magnitude >= self.head_threshold()
+                    and self.head_level_hit(stream, level)):
+                best = stream.candidate
+                if best is None or level > best[0] or (level == best[0] and position == 1):
+                    last_block = self.correlator.last_block_sum(chips_i, chips_q, ACCESS_HEAD_PATTERN)
+                    stream.candidate = (level, bin_index, last_block, stream.c, position)
+            if position == 3:
+                if stream.candidate is not None:
+                    self.enter_le_track(stream)
+                    return
+                stream.aligned_level = stream.next_aligned
+        elif repeat == 1 and position == 1:
             stream.aligned_level = level
         if phase == stream.track_phase and stream.timer >= 8 * self.config.preamble_timeout:
             self.return_to_search(stream)
@@ -335,15 +352,20 @@ class Receiver:
             threshold -= threshold >> 2
         return threshold
 
-    def enter_le_track(self, stream, bin_index, last_block):
+    def enter_le_track(self, stream):
+        # at the last update of the check sweep, with the candidate that it kept
+        _, bin_index, last_block, c_head, _ = stream.candidate
+        stream.candidate = None
         stream.mode = MODE_LE_TRACK
         stream.freq = self.correlator.frequency_units(bin_index, zigbee=False)
         stream.tint = 0
         stream.quad, stream.pending = self.boundary_phase(bin_index, last_block)
 
-        # Tracking starts 4 samples after the centre of the flat top, where the loops pull in best.
-        stream.c_done = (stream.c + 4 + 2 * ((stream.width - 1) & 1)) & 15
-        stream.skip = 1
+        # The first symbol ends 4 samples after the candidate's window (6 where the flat top is
+        # even), where the loops pull in best. The skip flag holds off a completion that would
+        # come within 7 samples of the entry.
+        stream.c_done = (c_head + 4 + 2 * ((stream.width - 1) & 1)) & 15
+        stream.skip = 1 if 1 <= ((stream.c_done - stream.c) & 15) <= 7 else 0
 
         # trellis
         address = self.config.access_address
@@ -393,13 +415,20 @@ class Receiver:
         return quad, 32 * residual
 
     def mark_stale(self, stream):
-        # Only windows that were frozen, or that hold the abandoned preamble, are marked stale.
+        # Only windows that were frozen, that hold the abandoned preamble, or whose chips were
+        # formed while the NCO turned at an 802.15.4 frequency are marked stale.
         if stream.mode == MODE_LE_TRACK:
             stream.stale = 0xFF
         elif stream.mode == MODE_LE_PREAMBLE:
             stream.stale |= 0x0F
         elif stream.mode == MODE_ZIGBEE_TRACK:
             stream.stale |= 0xF0
+            if stream.le and not self.first_zigbee_symbol(stream):
+                stream.stale |= 0x0F
+
+    @staticmethod
+    def first_zigbee_symbol(stream):
+        return stream.zigbee_state == ZIGBEE_PREAMBLE and stream.symbol_count == 1
 
     def return_to_search(self, stream):
         self.mark_stale(stream)
@@ -696,6 +725,11 @@ class Receiver:
         stream.mode = MODE_ZIGBEE_TRACK
         stream.track_phase = phase
         stream.freq = self.correlator.frequency_units(bin_index, zigbee=True)
+        if stream.le:
+            # The NCO of a dual-format stream stays still until the first symbol, so that the
+            # LE windows formed meanwhile stay valid if the stream returns to LE.
+            stream.zigbee_entry_bin = bin_index
+            stream.freq = 0
         stream.zigbee_state = ZIGBEE_PREAMBLE
         stream.symbol_count = 1
         stream.chip_count = 0
@@ -708,6 +742,8 @@ class Receiver:
         symbol, bin_index, magnitude, _, _ = result
         config = self.config
         step = config.zigbee_frequency_step
+        if stream.le and self.first_zigbee_symbol(stream):
+            stream.freq = self.correlator.frequency_units(stream.zigbee_entry_bin, zigbee=True)
         if bin_index >= self.hypotheses // 2:
             stream.freq = sat(stream.freq + step, 12)
         else:

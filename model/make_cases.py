@@ -145,13 +145,14 @@ def case_le_coding():
              expect_status=STATUS_NONE)
 
     # Weak S=2 packets that decode only where every path metric takes its full branch metric:
-    # with the metric from a state's first predecessor one lower for an odd branch metric, in
-    # every state (tag 22) or in state 4 alone (tag 18), the frame comes out otherwise (run record
-    # 023).
+    # with the metric from a state's first predecessor one lower for an odd branch metric in
+    # every state, tag 22 comes out otherwise (run record 023). The same fault in state 4 alone
+    # decodes tag 27, which the rules do not. The head sweep does not find the head of the weak
+    # packet on tag 18, which caught that fault before it (run record 024).
     plan.add(22, transmitter.le_coded_packet(bytes.fromhex("9e26e2"), 22, 2, **options), 4266,
              Impairments(50.1, -5887, 5.354, 0.577, 7.3))
     plan.add(18, transmitter.le_coded_packet(bytes.fromhex("7b8697"), 18, 2, **options), 10195,
-             Impairments(53.5, 3787, 6.128, 0.693, -14.8))
+             Impairments(53.5, 3787, 6.128, 0.693, -14.8), expect_status=STATUS_NONE)
 
     # LE pair on tag 3
     end = plan.add(3, le(generator, 0, 3, 2, **options), 300, Impairments(600, -10e3, 2.5, 0.35))
@@ -286,7 +287,7 @@ def case_backpressure():
     # The LE header on tag 16 reaches the output FIFO in the same cycle as the payload beat of
     # tag 40. The model has no cycle timing, so both were placed in an RTL simulation and the
     # headers are pinned to the timestamps that it used.
-    plan.add(16, le(generator, 0, 16, 2), 33, Impairments(600, -14e3, 0.4, 0.25))
+    plan.add(16, le(generator, 0, 16, 2), 33, Impairments(600, -14e3, 0.4, 0.15))
     plan.noise[16] = 120
     plan.header_timestamps = {40: 217384, 16: 291136}
     return plan

@@ -161,9 +161,17 @@ def test_format_switch_keeps_front_word():
     stream.zigbee_history = [[2, 2], [0, -1], [1, 1]]
     stream.chip_count = 17
     stream.c = 5
+    stream.symbol_count = 3
     receiver.switch_format(stream)
     assert stream.mode == MODE_SEARCH and stream.freq == 0 and stream.chip_count == 0 and stream.c == 5
     assert stream.theta == 0x1234 and stream.le_history == [[1, -2], [3, 0], [0, 0]]
+    # past the first 802.15.4 symbol the NCO has turned, so the LE windows are stale as well
+    assert stream.stale == 0xFF
+
+    stream.mode = MODE_ZIGBEE_TRACK
+    stream.stale = 0
+    stream.symbol_count = 1
+    receiver.switch_format(stream)
     assert stream.stale == 0xF0
 
     stream.mode = MODE_LE_PREAMBLE
@@ -209,9 +217,9 @@ def test_access_head_threshold_at_eight_hypotheses():
     assert decoded(receiver) == [(bytes.fromhex("020179A272BD"), 0)]
 
 
-# The access-address span (run record 023) and a known miss of the LE acquisition. The miss is a
-# strict expected failure, so it fails the tests once the rules decode it and must then become a
-# plain test.
+# The access-address span (run record 023), and the head sweep and the still NCO of a dual-format
+# stream's first 802.15.4 symbol (run record 024). The rules before them lost the packets of the
+# last four tests.
 
 def test_access_span_near_zero_offset():
     # A few kHz from zero the entry timing falls late in the symbol; the span's decisions from
@@ -231,8 +239,34 @@ def test_access_span_head_found_early():
     assert decoded(receiver) == [(bytes.fromhex("46048F6B5878 51B6D6".replace(" ", "")), 0)]
 
 
-@pytest.mark.xfail(strict=True, raises=AssertionError, reason="at H = 8 the head is not found midway between two bins")
-def test_miss_between_bins_at_eight_hypotheses():
+def test_head_sweep_near_zero_offset():
+    # The preamble peak is kept on a phase that ends 3 samples before the head; the window one
+    # phase later, in the same sweep, holds the head.
+    packet = transmitter.le_coded_packet(bytes.fromhex("A5DFD45A"), 11, 2, header=0x80)
+    receiver = receive(11, [(packet, 412, Impairments(1200, -2581, 3.9061, 0.1541))], 412 + packet.duration + 3000,
+                       noise=0)
+    assert decoded(receiver) == [(bytes.fromhex("8004A5DFD45A9567D2"), 0)]
+
+
+def test_head_sweep_other_address():
+    # With this legal LE Coded address the middle window, six samples before the head end, stays
+    # under le_threshold.
+    packet = transmitter.le_coded_packet(bytes.fromhex("F0F7A071"), 2, 2, header=0x58, access_address=0xF58FA9C1)
+    receiver = receive(2, [(packet, 411, Impairments(900, 1719, 4.3283, 0.2714))], 411 + packet.duration + 3000,
+                       noise=0, registers={0x018: 0xF58FA9C1})
+    assert decoded(receiver) == [(bytes.fromhex("5804F0F7A07121B152"), 0)]
+
+
+def test_dual_format_stream_after_false_802154_lock():
+    # The LE preamble first takes tag 4 into ZIGBEE_TRACK; the NCO stays still for that symbol,
+    # so the LE windows hold only preamble when the stream returns.
+    packet = transmitter.le_coded_packet(bytes.fromhex("892A6F85"), 4, 8, header=0xA7)
+    receiver = receive(4, [(packet, 409, Impairments(1607, 11584, 5.7742, 0.6832))], 409 + packet.duration + 3000,
+                       noise=0)
+    assert decoded(receiver) == [(bytes.fromhex("A704892A6F85D899D9"), 0)]
+
+
+def test_between_bins_at_eight_hypotheses():
     packet = transmitter.le_coded_packet(b"\x08", 10, 2, header=0x61)
     receiver = receive(10, [(packet, 413, Impairments(900, 93e3, 2.1022, 0.3325))], 413 + packet.duration + 3000,
                        noise=0, hypotheses=8)

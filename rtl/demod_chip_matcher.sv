@@ -83,11 +83,6 @@ module demod_chip_matcher
 );
 
   // STREAM FORMATS
-  function automatic logic dual_stream(logic [5:0] tag);
-    return tag == 6'd4 || tag == 6'd9 || tag == 6'd14 || tag == 6'd19 ||
-           tag == 6'd24 || tag == 6'd29 || tag == 6'd34 || tag == 6'd39;
-  endfunction
-
   function automatic logic [3:0] zigbee_index(logic [5:0] tag);
     case (tag)
       6'd4: return 4'd8;

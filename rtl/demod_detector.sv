@@ -284,7 +284,7 @@ module demod_detector
   logic [1:0]     part;
 
   assign le = aligned.back;
-  assign preamble = aligned.back[63:64-BACK_PREAMBLE_BITS];
+  assign preamble = aligned.back;
   assign zigbee = aligned.back;
   assign quarter = window.magnitude[10:2];
   assign level = (quarter > 9'd255) ? 8'd255 : quarter[7:0];
@@ -316,13 +316,18 @@ module demod_detector
   logic preamble_update;
   logic widen;
   logic locked;
-  logic head_check;
   logic head_hit;
   logic head_level_hit;
+  logic head_pass;
+  logic head_better;
   logic acquire;
-  logic [11:0] timer;
-  logic [11:0] check_timer;
-  logic [1:0]  check_phase;
+  logic [8:0]  timer;
+  logic [1:0]  relative_phase;
+  logic [8:0]  update_timer;
+  logic [11:0] sweep_update;
+  logic        sweep;
+  logic [1:0]  sweep_position;
+  logic [2:0]  entry_hypothesis;
   logic [11:0] head_threshold;
 
   assign window_le = window_valid && !window.sideband[2];
@@ -335,14 +340,17 @@ module demod_detector
   assign preamble_update = le.mode == MODE_LE_PREAMBLE && window_le && !relock;
   assign widen = preamble_update && preamble.widening && !window.pattern[0] && level == peak && preamble.width != 3'd7;
   assign locked = preamble_update && window.sideband[1:0] == preamble.locked_phase;
-  assign timer = preamble.timer + 12'd1;
+  assign timer = preamble.timer + 9'd1;
 
-  // The head is checked at the middle of the flat top. Later in the sweep the timer has
-  // already counted the update at the locked phase.
-  assign check_phase = preamble.locked_phase + preamble.width[2:1];
-  assign check_timer = (check_phase == preamble.locked_phase) ? timer : preamble.timer;
-  assign head_check = preamble_update && window.sideband[1:0] == check_phase && check_timer[2:0] == 3'd0 &&
-                      check_timer != 12'd0;
+  // Updates are counted from the relock, four a timer step; after the locked phase the timer
+  // has already counted this step. The check sweep of a repeat is the four windows that end
+  // 4 samples before the middle of the flat top to 8 samples after it: sweep positions 0 to 3,
+  // position 1 the middle. A count below zero reads as positions 30 and 31 and never checks.
+  assign relative_phase = window.sideband[1:0] - preamble.locked_phase;
+  assign update_timer = (relative_phase == 2'd0) ? timer : preamble.timer;
+  assign sweep_update = {1'b0, update_timer, relative_phase} + 12'd1 - {10'd0, preamble.width[2:1]};
+  assign sweep = preamble_update && sweep_update[11:6] != 6'd0 && sweep_update[4:2] == 3'd0;
+  assign sweep_position = sweep_update[1:0];
 
   // Midway between the bins at H = 8 the head loses up to 6 dB and is tried at one phase only.
   if (FREQ_HYPOTHESES == 8) begin : g_head_threshold
@@ -357,6 +365,13 @@ module demod_detector
   assign head_level_hit = level > preamble.aligned ||
                           ({1'b0, level} + {4'd0, preamble.aligned[7:3]} >= {1'b0, preamble.aligned} &&
                            {1'b0, level} + {3'd0, preamble.peak[7:2]} >= {1'b0, preamble.peak});
+  // The head candidate is the first window of the sweep that passes the head test, replaced by
+  // a later one of a higher level, or of an equal level at the middle.
+  assign head_pass = sweep && window.pattern[0] && head_hit && head_level_hit;
+  assign head_better = !preamble.candidate_found || level > preamble.candidate_level ||
+                       (level == preamble.candidate_level && sweep_position == 2'd1);
+  assign entry_hypothesis = (head_pass && head_better) ? window.hypothesis : preamble.candidate_hypothesis;
+
   assign acquire = le.mode == MODE_ZIGBEE_TRACK && window_zigbee && zigbee.state == ZIGBEE_PREAMBLE &&
                    zigbee.symbol_count == 9'd1 && zigbee.chip_count < 5'd2 && window.pattern == 5'd0 && above_peak;
 
@@ -371,10 +386,14 @@ module demod_detector
   logic               flag_preamble_update;
   logic               flag_widen;
   logic               flag_locked;
-  logic               flag_head_check;         // timer at a multiple of 8
+  logic               flag_sweep;              // update in a check sweep
+  logic [1:0]         flag_sweep_position;
+  logic               flag_first_middle;       // middle of the first repeat, which is not checked
+  logic               flag_take;               // this window becomes the head candidate
   logic               flag_enter_track;
+  logic [1:0]         flag_entry_position;
   logic               flag_timer_expired;
-  logic [11:0]        flag_timer;
+  logic [8:0]         flag_timer;
   logic               flag_acquire;
   logic               flag_chip;               // chip counted at the tracked phase
   logic               flag_chips_full;
@@ -385,9 +404,14 @@ module demod_detector
   logic               flag_psdu_end;
   logic               flag_step_up;
   logic [3:0]         flag_sector;
+  logic [3:0]         flag_entry_sector;
+  logic [2:0]         flag_hypothesis;
   logic [4:0]         flag_kappa;
   logic signed [11:0] flag_le_frequency;
   logic signed [11:0] flag_zigbee_frequency;
+  logic signed [11:0] flag_zigbee_first_frequency;
+  logic               flag_dual;
+  logic               flag_first_symbol;       // first 802.15.4 symbol, NCO still
   logic               flag_length_step;
   logic               flag_length_end;
   logic [11:0]        flag_release_first;
@@ -412,9 +436,13 @@ module demod_detector
     flag_preamble_update <= preamble_update;
     flag_widen <= widen;
     flag_locked <= locked;
-    flag_head_check <= head_check;
-    flag_enter_track <= head_check && check_timer[11:4] != 8'd0 && window.pattern[0] && head_hit && head_level_hit;
-    flag_timer_expired <= timer >= {5'd0, preamble_timeout, 3'd0};
+    flag_sweep <= sweep;
+    flag_sweep_position <= sweep_position;
+    flag_first_middle <= preamble_update && sweep_update[11:5] == 7'd1 && sweep_update[4:0] == 5'd1;
+    flag_take <= head_pass && head_better;
+    flag_enter_track <= sweep && sweep_position == 2'd3 && ((head_pass && head_better) || preamble.candidate_found);
+    flag_entry_position <= (head_pass && head_better) ? sweep_position : preamble.candidate_position;
+    flag_timer_expired <= timer >= {2'd0, preamble_timeout, 3'd0};
     flag_timer <= timer;
     flag_acquire <= acquire;
     flag_chip <= le.mode == MODE_ZIGBEE_TRACK && window_zigbee && !acquire && window.sideband[1:0] == zigbee.tracked_phase;
@@ -428,9 +456,14 @@ module demod_detector
     flag_psdu_end <= zigbee.symbol_count + 9'd1 == {1'b0, zigbee.length, 1'b0};
     flag_step_up <= 32'(window.hypothesis) >= H / 2;
     flag_sector <= {window.quadrant, part};
-    flag_kappa <= KAPPA[window.hypothesis];
-    flag_le_frequency <= LE_FREQUENCY[window.hypothesis];
+    flag_entry_sector <= (head_pass && head_better) ? {window.quadrant, part} : preamble.candidate_sector;
+    flag_kappa <= KAPPA[entry_hypothesis];
+    flag_le_frequency <= LE_FREQUENCY[entry_hypothesis];
+    flag_hypothesis <= window.hypothesis;
     flag_zigbee_frequency <= ZIGBEE_FREQUENCY[window.hypothesis];
+    flag_zigbee_first_frequency <= ZIGBEE_FREQUENCY[zigbee.length[2:0]];
+    flag_dual <= dual_stream(aligned.stream);
+    flag_first_symbol <= zigbee.state == ZIGBEE_PREAMBLE && zigbee.symbol_count == 9'd1;
     flag_length_step <= le.coding != CODING_BLOCK1 && le.step_index == LE_LENGTH_STEP;
     flag_length_end <= le.length_known && le.step_index == LE_LENGTH_STEP + {1'b0, le.length, 3'd0};
     flag_release_first <= {le.step_index[11:3], 3'd0} - 12'd32;
@@ -457,6 +490,7 @@ module demod_detector
   logic           stale_le;
   logic           stale_zigbee;
   logic           le_loop;
+  logic           zigbee_turned;           // the NCO has turned at an 802.15.4 frequency
   logic           zigbee_symbol;
   logic           early_capture;
   logic           late_compare;
@@ -478,8 +512,9 @@ module demod_detector
   assign current_preamble = flag_record.back[63:64-BACK_PREAMBLE_BITS];
   assign current_zigbee = flag_record.back;
   assign next_counter = current.sample_counter + 4'd1;
+  assign zigbee_turned = current.mode == MODE_ZIGBEE_TRACK && flag_dual && !flag_first_symbol;
   assign phr_length = {flag_symbol[2:0], current_zigbee.length[3:0]};
-  assign entry_phase = {flag_sector, 1'b1} + flag_kappa + {head_end_quadrant, 3'd0};
+  assign entry_phase = {flag_entry_sector, 1'b1} + flag_kappa + {head_end_quadrant, 3'd0};
 
   // MODE ENTRIES
   always_comb begin
@@ -495,21 +530,30 @@ module demod_detector
     zigbee_entry.mode = MODE_ZIGBEE_TRACK;
     zigbee_entry.sample_counter = next_counter;
     zigbee_entry.frequency = flag_zigbee_frequency;
+    // The NCO of a dual-format stream stays still until the first symbol, so that the LE
+    // windows formed meanwhile stay valid. The hypothesis waits in the length field.
+    if (flag_dual) begin
+      zigbee_entry.frequency = 12'sd0;
+      zigbee_entry.length = {4'd0, flag_hypothesis};
+    end
     zigbee_entry.tracked_phase = flag_phase;
     zigbee_entry.peak = flag_level;
     zigbee_entry.state = ZIGBEE_PREAMBLE;
     zigbee_entry.symbol_count = 9'd1;
 
-    // Tracking starts 4 samples after the middle of the flat top, where the loops pull in
-    // best, with the skip flag set. The residual phase is left pending.
+    // At the last update of the sweep, with the candidate's window. The first symbol ends 4
+    // samples after that window (6 where the flat top is even), where the loops pull in best:
+    // c + 4 * position - 8 + 2 * (width parity), modulo 16. The skip flag holds off a completion
+    // within 7 samples of the entry. The residual phase is left pending.
     track_entry = '0;
     track_entry.mode = MODE_LE_TRACK;
     track_entry.sample_counter = next_counter;
     track_entry.frequency = flag_le_frequency;
     track_entry.pending = {entry_phase[2:0], 5'd0};
     track_entry.front_clear = 1'b1;
-    track_entry.completion_counter = current.sample_counter + 4'd4 + {2'd0, current_preamble.width[0], 1'b0};
-    track_entry.skip = 1'b1;
+    track_entry.completion_counter = current.sample_counter + {flag_entry_position, 2'd0} + 4'd8 +
+                                     {2'd0, current_preamble.width[0], 1'b0};
+    track_entry.skip = flag_entry_position == 2'd3 || (flag_entry_position == 2'd2 && current_preamble.width[0]);
     track_entry.quadrant = entry_phase[4:3] + {1'b0, entry_phase[2]};
     track_entry.coding = CODING_BLOCK1;
     track_entry.step_index = LE_FIRST_STEP;
@@ -559,9 +603,10 @@ module demod_detector
           next_preamble.locked_phase = flag_phase;
           next_preamble.peak = flag_level;
           next_preamble.aligned = flag_level;
-          next_preamble.timer = 12'd0;
+          next_preamble.timer = 9'd0;
           next_preamble.width = 3'd0;
           next_preamble.widening = 1'b1;
+          next_preamble.candidate_found = 1'b0;
         end else if (flag_enter_track) begin
           next_le = track_entry;
           next_view = VIEW_LE;
@@ -571,7 +616,20 @@ module demod_detector
           end else begin
             next_preamble.widening = 1'b0;
           end
-          if (flag_head_check) begin
+          if (flag_sweep && flag_sweep_position == 2'd1) begin
+            next_preamble.middle_level = flag_level;
+          end
+          if (flag_take) begin
+            next_preamble.candidate_found = 1'b1;
+            next_preamble.candidate_level = flag_level;
+            next_preamble.candidate_sector = flag_sector;
+            next_preamble.candidate_hypothesis = flag_hypothesis;
+            next_preamble.candidate_position = flag_sweep_position;
+          end
+          if (flag_sweep && flag_sweep_position == 2'd3) begin
+            next_preamble.aligned = current_preamble.middle_level;
+          end
+          if (flag_first_middle) begin
             next_preamble.aligned = flag_level;
           end
           if (flag_locked) begin
@@ -667,6 +725,7 @@ module demod_detector
         if (flag_enter_preamble) begin
           next_preamble = preamble_entry;
           next_view = VIEW_PREAMBLE;
+          stale_le = zigbee_turned;
           stale_zigbee = 1'b1;
           event_valid = 1'b1;
         end else if (flag_acquire) begin
@@ -678,6 +737,9 @@ module demod_detector
           if (flag_chips_full) begin
             next_zigbee.chip_count = 5'd0;
             zigbee_symbol = 1'b1;
+            if (flag_dual && flag_first_symbol) begin
+              next_zigbee.frequency = flag_zigbee_first_frequency;
+            end
             case (current_zigbee.state)
               ZIGBEE_PREAMBLE: begin
                 if (flag_symbol == 4'd0) begin
@@ -739,7 +801,7 @@ module demod_detector
       next_le.sample_counter = next_counter;
       next_le.front_clear = 1'b1;
       next_view = VIEW_LE;
-      stale_le = current.mode != MODE_ZIGBEE_TRACK;
+      stale_le = current.mode != MODE_ZIGBEE_TRACK || zigbee_turned;
       stale_zigbee = current.mode != MODE_LE_PREAMBLE;
       zigbee_symbol = 1'b0;
     end
@@ -763,7 +825,7 @@ module demod_detector
   always_ff @(posedge core_clk) begin
     out_stream <= flag_record.stream;
     case (next_view)
-      VIEW_PREAMBLE: out_back <= {next_preamble, {(64 - BACK_PREAMBLE_BITS){1'b0}}};
+      VIEW_PREAMBLE: out_back <= next_preamble;
       VIEW_ZIGBEE: out_back <= next_zigbee;
       default: out_back <= next_le;
     endcase

@@ -187,11 +187,14 @@ module demod_front_end
   back_le_t            lookup_fields;       // only the NCO fields are read here
   /* verilator lint_on UNUSEDSIGNAL */
   logic signed [15:0]  lookup_step;
+  logic signed [15:0]  lookup_frequency;
 
   assign lookup_fields = lookup_back;
 
   // The pending field holds the early magnitude in ZIGBEE_TRACK, so only LE_TRACK steps by it.
+  // The frequency is 0 in LE_PREAMBLE, whose view keeps the head candidate in those bits.
   assign lookup_step = (lookup_fields.mode == MODE_LE_TRACK) ? 16'(lookup_fields.pending) <<< 6 : 16'sd0;
+  assign lookup_frequency = (lookup_fields.mode == MODE_LE_PREAMBLE) ? 16'sd0 : 16'(lookup_fields.frequency);
 
   always_ff @(posedge core_clk) begin
     if (core_reset) begin
@@ -207,7 +210,7 @@ module demod_front_end
     {sine_carry_i, sine_sum_i} <= carry_save_product(sine_operand_i, sine_magnitude, 24'd0);
     {cosine_carry_q, cosine_sum_q} <= carry_save_product(cosine_operand_q, cosine_magnitude, PRODUCT_OFFSET);
     {sine_carry_q, sine_sum_q} <= carry_save_product(sine_operand_q, sine_magnitude, 24'd0);
-    product_theta <= lookup_phase + 16'(lookup_fields.frequency) + 16'(lookup_step);
+    product_theta <= lookup_phase + lookup_frequency + 16'(lookup_step);
     product_front <= lookup_front;
     product_back <= lookup_back;
   end

@@ -12,6 +12,12 @@ package demod_pkg;
   localparam int WINDOW_BITS = 2 * CHIP_BITS * WINDOW_CHIPS;  // 192
   localparam int REVISIT_CYCLES = 48;
 
+  // Tags 4, 9, ..., 39 carry LE Coded and 802.15.4.
+  function automatic logic dual_stream(logic [5:0] tag);
+    return tag == 6'd4 || tag == 6'd9 || tag == 6'd14 || tag == 6'd19 ||
+           tag == 6'd24 || tag == 6'd29 || tag == 6'd34 || tag == 6'd39;
+  endfunction
+
   // CORRELATOR LATENCY
   // Cycles from in_valid to out_valid of demod_correlator, which depend on FREQ_HYPOTHESES.
   function automatic int correlator_latency(int hypotheses);
@@ -117,19 +123,25 @@ package demod_pkg;
     logic [7:0]         length;
   } back_le_t;
 
-  // back word [63:3] in LE_PREAMBLE
+  // back word [63:0] in LE_PREAMBLE. The head candidate of the check sweep takes the bits that
+  // hold the frequency and the pending correction in the other views; the front end steps the
+  // NCO by neither in LE_PREAMBLE.
   typedef struct packed {
     logic [1:0]         mode;
     logic [3:0]         sample_counter;
-    logic signed [11:0] frequency;
-    logic signed [7:0]  pending;
+    logic [7:0]         candidate_level;
+    logic [3:0]         candidate_sector;          // sector of B[H-1], 22.5 degree steps
+    logic [7:0]         middle_level;              // level at the middle of this check sweep
     logic               front_clear;
     logic [1:0]         locked_phase;
-    logic [11:0]        timer;
+    logic [8:0]         timer;
+    logic [2:0]         candidate_hypothesis;
     logic [7:0]         peak;
     logic [7:0]         aligned;
     logic [2:0]         width;                     // updates in the flat top of the peak, less one
     logic               widening;
+    logic               candidate_found;
+    logic [1:0]         candidate_position;        // sweep position, 0 to 3
   } back_preamble_t;
 
   // back word [63:0] in ZIGBEE_TRACK
