@@ -295,7 +295,7 @@ def case_backpressure():
 
 def case_le_strong():
     generator = np.random.default_rng(910)
-    plan = Plan(samples=12600, seed=0x5BE0CD19)
+    plan = Plan(samples=16200, seed=0x5BE0CD19)
 
     # At these amplitudes the chips clip, so the preamble peak is flat over several phases. At 0 Hz
     # the head is found at the middle of the flat top, and near 13 kHz it ties with the window
@@ -339,6 +339,21 @@ def case_le_strong():
             (3, 2, "d8", 268, Impairments(970, 1361, 2.812, 0.801)),
             (28, 2, "830b", 639, Impairments(757, 821, 5.821, 0.744))):
         plan.add(tag, transmitter.le_coded_packet(bytes.fromhex(data), tag, spreading), start, impairments)
+
+    # The head missed three samples early at -2.6 kHz (an example drawn on tag 11, here on tag
+    # 20), and clean packets 13 to 25 kHz off on the dual-format tags, whose LE preamble first
+    # takes the stream into ZIGBEE_TRACK for a symbol; tag 4 is an example. Each was kept where
+    # the rules before the head sweep and the still NCO lost it (run record 024).
+    for tag, spreading, data, header, start, impairments in (
+            (20, 2, "a5dfd45a", 0x80, 412, Impairments(1200, -2581, 3.9061, 0.1541)),
+            (4, 8, "892a6f85", 0xA7, 409, Impairments(1607, 11584, 5.7742, 0.6832)),
+            (19, 8, "", 0x02, 369, Impairments(1049, 17119, 3.976, 0.674)),
+            (9, 8, "", 0x02, 626, Impairments(1445, 14706, 4.055, 0.435)),
+            (24, 8, "", 0x02, 222, Impairments(1513, 13557, 3.736, 0.804)),
+            (34, 2, "fe60", 0x02, 489, Impairments(1556, 19889, 2.338, 0.806)),
+            (39, 8, "", 0x02, 684, Impairments(948, 19917, 2.407, 1.0))):
+        plan.add(tag, transmitter.le_coded_packet(bytes.fromhex(data), tag, spreading, header=header), start,
+                 impairments)
     return plan
 
 
@@ -374,6 +389,30 @@ ADDRESS_PHASES = (
         (8, "", 249, Impairments(1135, 8815, 5.860, 0.040)),
         (6, "e6", 410, Impairments(729, -5006, 3.735, 0.279)),
         (31, "ba", 176, Impairments(797, 559, 2.710, 0.308)))),
+    # Clean packets 1 to 3 kHz from zero offset, where the middle of the flat top lies anywhere
+    # within a symbol of the head's end. Each was drawn at random and kept where the rules that
+    # checked the head at the middle alone lost it (run record 024); the first packet of the
+    # third address is an example of the head missed six samples early.
+    (0x2240CC4B, (
+        (30, "21aa", 531, Impairments(726, -1662, 5.148, 0.692)),
+        (6, "f7", 116, Impairments(1636, -1109, 6.083, 0.992)),
+        (28, "76", 126, Impairments(1011, 2258, 5.579, 0.407)),
+        (17, "c516", 446, Impairments(1740, 1284, 4.84, 0.23)),
+        (38, "", 102, Impairments(907, 1195, 4.748, 0.932)),
+        (22, "791e", 446, Impairments(1630, -2542, 0.709, 0.984)),
+        (0, "b8", 352, Impairments(1162, -1097, 6.053, 0.02)),
+        (3, "", 447, Impairments(779, 1222, 4.59, 0.013)))),
+    (0x4510BDF0, (
+        (5, "db", 457, Impairments(1383, -2028, 3.706, 0.528)),
+        (11, "05ff", 190, Impairments(1151, -1290, 3.121, 0.17)),
+        (33, "", 582, Impairments(1603, -2490, 3.832, 0.538)))),
+    (0xF58FA9C1, (
+        (2, ("f0f7a071", 0x58), 411, Impairments(900, 1719, 4.3283, 0.2714)),
+        (6, "f7", 116, Impairments(1636, -1109, 6.083, 0.992)),
+        (17, "c516", 446, Impairments(1740, 1284, 4.84, 0.23)),
+        (22, "31", 310, Impairments(1623, 2010, 4.295, 0.152)),
+        (0, "b8", 352, Impairments(1162, -1097, 6.053, 0.02)),
+        (3, "", 447, Impairments(779, 1222, 4.59, 0.013)))),
 )
 ADDRESS_PHASE_SAMPLES = 9000
 
@@ -385,9 +424,13 @@ def case_le_addresses():
         base = index * ADDRESS_PHASE_SAMPLES
         if index > 0:
             plan.events.append((base * phy.NUM_STREAMS, "write:018:%08X" % address))
+        # Each packet keeps the sample-counter phase that it was drawn with.
+        shift = -base % 16
         for tag, data, start, impairments in packets:
-            packet = transmitter.le_coded_packet(bytes.fromhex(data), tag, 2, access_address=address)
-            end = plan.add(tag, packet, base + start, impairments)
+            data, header = data if isinstance(data, tuple) else (data, None)
+            options = {} if header is None else {"header": header}
+            packet = transmitter.le_coded_packet(bytes.fromhex(data), tag, 2, access_address=address, **options)
+            end = plan.add(tag, packet, base + start + (shift if index >= 3 else 0), impairments)
             assert end + 100 < base + ADDRESS_PHASE_SAMPLES
     return plan
 
