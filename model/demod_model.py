@@ -322,7 +322,7 @@ class Receiver:
             if position == 1:
                 stream.next_aligned = level
             if (pattern == ACCESS_HEAD_PATTERN and magnitude >= self.head_threshold()
-                    and self.head_level_hit(stream, level)):
+                    and self.head_clear(chips_i, chips_q, magnitude) and self.head_level_hit(stream, level)):
                 best = stream.candidate
                 if best is None or level > best[0] or (level == best[0] and position == 1):
                     last_block = self.correlator.last_block_sum(chips_i, chips_q, ACCESS_HEAD_PATTERN)
@@ -336,6 +336,12 @@ class Receiver:
             stream.aligned_level = level
         if phase == stream.track_phase and stream.timer >= 8 * self.config.preamble_timeout:
             self.return_to_search(stream)
+
+    def head_clear(self, chips_i, chips_q, magnitude):
+        # Near the range limit some access addresses' pattern 17 matches the preamble as well as
+        # pattern 16 does, so the head must be clear of pattern 16 by an eighth.
+        preamble = self.correlate(chips_i, chips_q, [LE_PREAMBLE_PATTERN])[2]
+        return magnitude >= preamble + (preamble >> 3)
 
     @staticmethod
     def head_level_hit(stream, level):

@@ -209,8 +209,11 @@ def test_access_head_tie_near_peak():
     assert decoded(receiver) == [(bytes.fromhex("0204E964625B6EBACA"), 0)]
 
 
+@pytest.mark.xfail(strict=True, raises=AssertionError,
+                   reason="at H = 8 the head of this packet is not clear of pattern 16 by an eighth")
 def test_access_head_threshold_at_eight_hypotheses():
-    # The head magnitude stays below le_threshold here, but above 3/4 of it.
+    # The head magnitude stays below le_threshold here, but above 3/4 of it. Since the head must
+    # be clear of pattern 16 by an eighth (run record 024) this packet is lost: a known miss.
     packet = transmitter.le_coded_packet(b"\x79", 10, 2)
     receiver = receive(10, [(packet, 404, Impairments(900, 93e3, 2.3245, 0.6039))], 404 + packet.duration + 3000,
                        noise=0, hypotheses=8)

@@ -391,6 +391,7 @@ module demod
   logic signed [9:0]  winner_last_real;
   logic signed [9:0]  winner_last_imag;
   logic [2:0]         winner_sideband;
+  logic               winner_head_clear;
   logic [1:0]         head_end_quadrant;
 
   demod_window_store u_window_store (
@@ -437,6 +438,7 @@ module demod
     .out_imag          (),
     .last_block_real   (winner_last_real),
     .last_block_imag   (winner_last_imag),
+    .out_head_clear    (winner_head_clear),
     .out_sideband      (winner_sideband)
   );
   /* verilator lint_on PINCONNECTEMPTY */
@@ -507,6 +509,7 @@ module demod
     .result_last_real      (winner_last_real),
     .result_last_imag      (winner_last_imag),
     .result_sideband       (winner_sideband),
+    .result_head_clear     (winner_head_clear),
     .head_end_quadrant     (head_end_quadrant),
     .event_stage_valid     (event_stage_valid),
     .event_timestamp       (event_timestamp),

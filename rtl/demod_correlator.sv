@@ -19,6 +19,7 @@ module demod_correlator #(
   output logic signed [10:0]        out_imag,
   output logic signed [9:0]         last_block_real,
   output logic signed [9:0]         last_block_imag,
+  output logic                      out_head_clear,     // pattern 17 clear of pattern 16 by an eighth of M
   output logic [SIDEBAND_WIDTH-1:0] out_sideband
 );
 
@@ -138,7 +139,8 @@ module demod_correlator #(
     .winner_hypothesis (out_hypothesis),
     .winner_magnitude  (out_magnitude),
     .winner_real       (out_real),
-    .winner_imag       (out_imag)
+    .winner_imag       (out_imag),
+    .head_clear        (out_head_clear)
   );
 
   // LAST BLOCK OF PATTERN 17

@@ -14,7 +14,8 @@ module demod_correlator_argmax #(
   output logic [2:0]          winner_hypothesis,
   output logic [10:0]         winner_magnitude,
   output logic signed [10:0]  winner_real,
-  output logic signed [10:0]  winner_imag
+  output logic signed [10:0]  winner_imag,
+  output logic                head_clear           // largest M of pattern 17 >= that of pattern 16 plus an eighth
 );
 
   // The 802.15.4 symbols and the LE patterns never count for the same window, so each has its own
@@ -100,6 +101,32 @@ module demod_correlator_argmax #(
     first_set <= pattern_set;
   end
 
+  // LARGEST MAGNITUDE OF EACH LE PATTERN
+  // The head test needs pattern 17 clear of pattern 16 by an eighth; both maxima are taken
+  // beside the first stage and compared one stage later.
+  logic [8:0] preamble_largest;
+  logic [8:0] head_largest;
+  logic [8:0] first_preamble_largest;
+  logic [8:0] first_head_largest;
+
+  always_comb begin
+    preamble_largest = le_magnitude[0];
+    head_largest = le_magnitude[H];
+    for (int m = 1; m < H; m++) begin
+      if (le_magnitude[m] > preamble_largest) begin
+        preamble_largest = le_magnitude[m];
+      end
+      if (le_magnitude[H + m] > head_largest) begin
+        head_largest = le_magnitude[H + m];
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    first_preamble_largest <= preamble_largest;
+    first_head_largest <= head_largest;
+  end
+
   // MIDDLE STAGE
   // At H = 2 the eight symbol survivors go straight to the last stage.
   localparam int FINAL_COUNT = (H == 2) ? 8 : H;
@@ -110,11 +137,15 @@ module demod_correlator_argmax #(
   logic [FINAL_BITS-1:0]    final_candidate [FINAL_COUNT];
   logic [LE_FINAL_BITS-1:0] le_final;
   logic [1:0]               final_set;
+  logic [8:0]               final_preamble_largest;
+  logic [8:0]               final_head_largest;
 
   if (H == 2) begin : direct_g
     assign final_candidate = symbol_first;
     assign le_final = le_first[0];
     assign final_set = first_set;
+    assign final_preamble_largest = first_preamble_largest;
+    assign final_head_largest = first_head_largest;
 
   end else begin : middle_g
     logic [FIRST_BITS-1:0]               le_winner;
@@ -156,6 +187,8 @@ module demod_correlator_argmax #(
     always_ff @(posedge clk) begin
       le_final <= {le_winner[FIRST_BITS-1 -: CANDIDATE_BITS], le_position, le_winner[1:0]};
       final_set <= first_set;
+      final_preamble_largest <= first_preamble_largest;
+      final_head_largest <= first_head_largest;
     end
   end
 
@@ -194,6 +227,7 @@ module demod_correlator_argmax #(
       winner_hypothesis <= 3'(le_index[HYPOTHESIS_BITS-1:0]);
     end
     winner_magnitude <= 11'(chosen[CANDIDATE_BITS-1 -: 9]);
+    head_clear <= {1'b0, final_head_largest} >= {1'b0, final_preamble_largest} + 10'(final_preamble_largest[8:3]);
     winner_real <= 11'(signed'(chosen[19:10]));
     winner_imag <= 11'(signed'(chosen[9:0]));
   end

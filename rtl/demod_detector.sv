@@ -41,6 +41,7 @@ module demod_detector
   input  logic signed [9:0]  result_last_real,       // B[H-1] of pattern 17
   input  logic signed [9:0]  result_last_imag,
   input  logic [2:0]         result_sideband,        // 802.15.4 flag and phase
+  input  logic               result_head_clear,      // pattern 17's M at least pattern 16's plus an eighth
   input  logic [1:0]         head_end_quadrant,
 
   // TIMESTAMP
@@ -160,6 +161,7 @@ module demod_detector
     logic [9:0]         last_real_size;         // |x| of B[H-1]
     logic [9:0]         last_imag_size;         // |y| of B[H-1]
     logic [2:0]         sideband;
+    logic               head_clear;
   } winner_t;
 
   logic    record_valid;
@@ -190,7 +192,8 @@ module demod_detector
                        in_flush_accept, in_length_take, in_length, in_span_mismatches, in_span_leader};
   assign in_winner = '{result_pattern, result_hypothesis, result_magnitude, last_quadrant,
                        result_last_real[9] ? 10'(-result_last_real) : 10'(result_last_real),
-                       result_last_imag[9] ? 10'(-result_last_imag) : 10'(result_last_imag), result_sideband};
+                       result_last_imag[9] ? 10'(-result_last_imag) : 10'(result_last_imag), result_sideband,
+                       result_head_clear};
 
   if (RECORD_DELAY == 0) begin : g_record_direct
     assign record_valid = in_valid;
@@ -367,7 +370,7 @@ module demod_detector
                            {1'b0, level} + {3'd0, preamble.peak[7:2]} >= {1'b0, preamble.peak});
   // The head candidate is the first window of the sweep that passes the head test, replaced by
   // a later one of a higher level, or of an equal level at the middle.
-  assign head_pass = sweep && window.pattern[0] && head_hit && head_level_hit;
+  assign head_pass = sweep && window.pattern[0] && window.head_clear && head_hit && head_level_hit;
   assign head_better = !preamble.candidate_found || level > preamble.candidate_level ||
                        (level == preamble.candidate_level && sweep_position == 2'd1);
   assign entry_hypothesis = (head_pass && head_better) ? window.hypothesis : preamble.candidate_hypothesis;
