@@ -47,7 +47,7 @@ Runs
      - le_coding
      - one transfer a cycle
      - always high
-     - S=8 and S=2 frames back to back on one stream, an empty PDU, and a second frame 150 us after the first ends (R1, R2, P1, P2). Payloads of 5 and 6 bytes leave six and seven bytes staged for the final flush, and a weak S=2 packet sits at the decoding limit, where this draw of it gives no beat. Two more weak S=2 packets, on tags 18 and 22, decode only with the full branch metric on every path metric. An LE stream receives a second frame after its first, and an 802.15.4 preamble outlasts the detector's count, so both need the windows cleared after a mode is left.
+     - S=8 and S=2 frames back to back on one stream, an empty PDU, and a second frame 150 us after the first ends (R1, R2, P1, P2). Payloads of 5 and 6 bytes leave six and seven bytes staged for the final flush, and a weak S=2 packet (tag 27) sits at the decoding limit, where this draw of it gives no beat. A weak S=2 packet on tag 22 decodes only with the full branch metric on every path metric, and one on tag 18 gives no beat, since its head is not found. An LE stream receives a second frame after its first, and an 802.15.4 preamble outlasts the detector's count, so both need the windows cleared after a mode is left.
    * - ``strong_weak``
      - strong_weak
      - one transfer a cycle
@@ -57,12 +57,12 @@ Runs
      - le_strong
      - one transfer a cycle
      - always high
-     - Strong LE Coded packets without noise (amplitudes 1,200 to 1,800) on 15 LE streams. Six are empty S=8 PDUs and nine are S=2 PDUs, and five each lie at 0 Hz, near +13 kHz and near -13 kHz. The chips clip, so the preamble peak is flat over several phases. The 0 Hz packets need the access-address head checked at the middle of the flat top, with tracking starting 4 samples after it. The packets near 13 kHz need a head that ties with the window before it to be taken near the peak. Thirteen more clean packets on other LE streams lie 0.5 to 2 kHz from zero offset, seven empty S=8 and six S=2 PDUs, and need the access-address span's decisions. All 28 frames must match the model beat for beat, with status 0.
+     - Strong LE Coded packets without noise (amplitudes 1,200 to 1,800) on 15 LE streams. Six are empty S=8 PDUs and nine are S=2 PDUs, and five each lie at 0 Hz, near +13 kHz and near -13 kHz. The chips clip, so the preamble peak is flat over several phases. The 0 Hz packets need the access-address head checked at the middle of the flat top, with tracking starting 4 samples after it. The packets near 13 kHz need a head that ties with the window before it to be taken near the peak. Thirteen more clean packets on other LE streams lie 0.5 to 2 kHz from zero offset, seven empty S=8 and six S=2 PDUs, and need the access-address span's decisions. Seven more need the check sweep or the still NCO: a 4-byte S=2 packet at -2.6 kHz on tag 20, and six packets 13.6 to 19.9 kHz off on the dual-format tags 4, 9, 19, 24, 34 and 39. All 35 frames must match the model beat for beat, with status 0.
    * - ``le_addresses``
      - le_addresses
      - one transfer a cycle
      - always high
-     - ``ACCESS_ADDRESS`` 0x4DA4_F9F0, 0x1A69_16C1 and 0x38D0_48EB in turn, legal LE Coded addresses whose bits 3:0 are 0000, 0001 and 1011, each with eight clean S=2 packets within +/- 18 kHz. The case writes the next address while no sample is offered. Pattern 17 of these addresses wins on windows before the head, and each packet needs the access-address span to find the head end. All 24 frames must match the model beat for beat.
+     - ``ACCESS_ADDRESS`` 0x4DA4_F9F0, 0x1A69_16C1 and 0x38D0_48EB in turn, legal LE Coded addresses whose bits 3:0 are 0000, 0001 and 1011, each with eight clean S=2 packets within +/- 18 kHz; pattern 17 of these addresses wins on windows before the head, and each packet needs the access-address span to find the head end. Then 0x2240_CC4B, 0x4510_BDF0 and 0xF58F_A9C1 (bits 3:0 = 1011, 0000, 0001) with 8, 3 and 6 clean S=2 packets 1.1 to 2.6 kHz from zero offset, which need the check sweep. The case writes the next address while no sample is offered. All 41 frames must match the model beat for beat.
    * - ``zigbee``
      - zigbee
      - one transfer a cycle
@@ -101,7 +101,7 @@ Runs
 
 The IDs in the last column are the findings of the design review (Design review). The bench has twelve runs, the most the sign-off allows, and every run expects ``ID`` to read 0x444D_0005. One transfer a cycle is allowed by the port, because each stream still returns only every 48 transfers. The streams that a case leaves inactive carry the case's noise. The run's name selects its case and its timing. ``+case``, ``+case_dir`` (a case kept elsewhere), ``+transfers`` (a prefix of the case), ``+seed`` (the random timing), ``+fabric_period_ns`` (the fabric clock), ``+release`` (the transfer count at which ``backpressure`` releases ``frame_tready``) and ``+failures`` override the defaults. A run stops at its first failure unless ``+failures`` allows more, which keeps failing runs short.
 
-Every microsecond of air time is 768 transfers, and an LE Coded header arrives about 380 us into a packet, so the cases are long and the runs are dominated by the design's own evaluation. Every run takes its whole case. Together the twelve runs took 224 s of processor time in ``make bench`` on this release's sources (run record 023), well over the 40 s that the sign-off tool suggests, because an LE Coded frame alone lasts at least 350,000 cycles and the RTL simulates at about 30,000 cycles a second.
+Every microsecond of air time is 768 transfers, and an LE Coded header arrives about 380 us into a packet, so the cases are long and the runs are dominated by the design's own evaluation. Every run takes its whole case. Together the twelve runs took 213 s of processor time in ``make bench`` on this release's sources (run record 024), well over the 40 s that the sign-off tool suggests, because an LE Coded frame alone lasts at least 350,000 cycles and the RTL simulates at about 30,000 cycles a second.
 
 Checks on every run
 -------------------
@@ -180,7 +180,7 @@ Strong LE Coded packets clip the chips, so the preamble match is flat over two o
 
 - ``test_access_head_at_middle_of_flat_peak`` decodes a 4-byte S=2 packet at 0 Hz, whose head is found only at the middle of the flat top, with tracking starting 4 samples after it.
 - ``test_access_head_tie_near_peak`` decodes a 4-byte S=2 packet near +13 kHz, whose head ties with the window before it near the peak.
-- ``test_access_head_threshold_at_eight_hypotheses`` decodes a 1-byte S=2 packet at 93 kHz with eight frequency hypotheses. Its head magnitude lies below ``le_threshold`` but above three quarters of it. All cases run at H = 2, so only this test reaches the head threshold at H = 8.
+- ``test_access_head_threshold_at_eight_hypotheses`` was written for a 1-byte S=2 packet at 93 kHz with eight frequency hypotheses, whose head magnitude lies below ``le_threshold`` but above three quarters of it. Since the head must be clear of pattern 16 by an eighth, this packet is lost, and the test is a strict expected failure (Known misses of the LE acquisition). All cases run at H = 2, so the testbench cannot reach it.
 
 The run was first made to fail on the previous RTL (commit c751deb). It stopped at its first mismatch::
 
@@ -206,14 +206,31 @@ Both tests failed as strict expected failures on the model of commit b1ac2cf, wh
 
 Run to the end with ``+failures=1000``, ``le_strong`` failed on all 13 tags of the new packets (31 reports) and on none of the 15 older ones, and ``le_addresses`` on 16 tags (18 reports). ``le_coding`` fails only on tag 27: the previous rules decode this weak packet, at about 1.5 dB, and the span's decisions move the loops so that this draw of it is lost. Over 300 packets a point at 0 to 3 dB and 0, 6 and 13 kHz the model with the span decodes no fewer LE packets than without it (run record 023), so the case keeps the packet and expects no beat.
 
-Known miss of the LE acquisition
---------------------------------
+Check sweep, clear head and still NCO
+-------------------------------------
 
-One loss of the LE acquisition is open (run records 022 and 023). Its test of the model is a strict expected failure: it passes only while the model loses the packet with an ``AssertionError``, and it fails the self-test once the rules decode the packet, so it must then become a plain test. The packet is clean and followed by 3,000 zero samples:
+The head is tested over the check sweep of four windows around the middle of the flat top, it must be clear of pattern 16 by an eighth, and a dual-format stream's NCO stays still during its first 802.15.4 symbol (Dittany-DEMOD specification, ``LE_PREAMBLE``, Winner and ``ZIGBEE_TRACK``). The rules are checked on whole packets by ``le_strong`` (a clean S=2 packet at -2.6 kHz, and six clean packets 13.6 to 19.9 kHz off on dual-format tags) and ``le_addresses`` (17 clean S=2 packets 1.1 to 2.6 kHz from zero offset with 0x2240CC4B, 0x4510BDF0 and 0xF58FA9C1), and on every LE packet of the other cases. Each of these packets was drawn at random and kept where the release 1.4 model lost it in its case: that model decodes 28 of 35 frames of ``le_strong`` and 24 of 41 of ``le_addresses``, missing exactly the 24 new ones. Four tests of the model check the examples on single packets, each clean and followed by 3,000 zero samples:
 
-- ``test_miss_between_bins_at_eight_hypotheses``: H = 8, tag 10, S=2, header 0x61, payload 08, amplitude 900, +93 kHz, phase 2.1022 rad, start 413, timing 0.3325. The frame should carry 61 01 08 CB CC BB.
+- ``test_head_sweep_near_zero_offset``: tag 11, S=2, header 0x80, payload A5 DF D4 5A, amplitude 1200, -2581 Hz, phase 3.9061 rad, start 412, timing 0.1541. The middle of the flat top lies three samples before the head's end; the frame carries 80 04 A5 DF D4 5A 95 67 D2. The same packet is on tag 20 of ``le_strong``, where tag 11 is taken.
+- ``test_head_sweep_other_address``: ``ACCESS_ADDRESS`` = 0xF58FA9C1, tag 2, S=2, header 0x58, payload F0 F7 A0 71, amplitude 900, +1719 Hz, phase 4.3283 rad, start 411, timing 0.2714. The frame carries 58 04 F0 F7 A0 71 21 B1 52; the packet is also the first of that address in ``le_addresses``.
+- ``test_dual_format_stream_after_false_802154_lock``: tag 4, S=8, header 0xA7, payload 89 2A 6F 85, amplitude 1607, +11584 Hz, phase 5.7742 rad, start 409, timing 0.6832. The LE preamble takes the stream into ``ZIGBEE_TRACK`` for one symbol; the frame carries A7 04 89 2A 6F 85 D8 99 D9. The same packet is on tag 4 of ``le_strong``.
+- ``test_between_bins_at_eight_hypotheses``: H = 8, tag 10, S=2, header 0x61, payload 08, amplitude 900, +93 kHz, phase 2.1022 rad, start 413, timing 0.3325. The frame carries 61 01 08 CB CC BB. It was a strict expected failure up to release 1.4.
 
-All cases run at H = 2, so the testbench cannot reach it.
+The release 1.4 model fails all four. The release 1.4 RTL (commit e9b83e5, with the testbench of that commit and this release's ``le_strong`` and ``le_addresses``) failed both runs at their first mismatch, each the header of a new packet::
+
+    fail run/test=le_strong: BENCH FAIL epoch 0 tid 35 beat 0 is 23 1 0 00 0023001e00048233, expected 23 1 0 00 0023001e00048203
+    fail run/test=le_addresses: BENCH FAIL epoch 0 tid 31 beat 0 is 1f 1 0 00 001f02240004984f, expected 1f 1 0 00 001f02240004987f
+
+Those runs were not taken to the end with ``+failures``, so the RTL's losses on the other new packets rest on the model's.
+
+Known misses of the LE acquisition
+----------------------------------
+
+Each test below is a strict expected failure: it passes only while the model loses the packet with an ``AssertionError``, and it fails the self-test once the rules decode the packet, so it must then become a plain test.
+
+- ``test_access_head_threshold_at_eight_hypotheses``: H = 8, tag 10, S=2, payload 79, amplitude 900, +93 kHz, phase 2.3245 rad, start 404, timing 0.6039. Its head is not clear of pattern 16 by an eighth. The frame should carry 02 01 79 A2 72 BD.
+
+All cases run at H = 2, so the testbench cannot reach it. ``le_coding``'s weak packet on tag 18 is no longer decoded either; the case expects no beat for it (Mutants).
 
 Backpressure
 ------------
@@ -232,11 +249,11 @@ The sign-off mutant check runs every bench run on every drawn mutant of the RTL.
 
 The RTL of release 1.4 draws other mutants than that of release 1.3, whose 30 and 20 were all caught. On this release's sources ``signoff run signoff/demod.toml -j 4 --only lock,design,bench,coverage,mutants`` caught 29 of 30 and 20 of 20. Mutant 9 of the draw over all modules survived. The check reports it as ``branch_metric[0] stuck at 0 in 'previous0 + 10'(branch_metric[pair])'`` (``rtl/demod_viterbi_acs.sv``, line 71). In the check's mutated netlist it holds at 0 bit 0 of the branch metric in the first candidate of next state 4 alone, the one from state 0, so where that candidate wins, state 4's new path metric is one lower for an odd branch metric. The decision takes the exact margin, so only the metrics drift, and only weak packets show it.
 
-We drew weak S=2 and S=8 packets into the noise of ``le_coding`` and ran each through the reference model and through a copy of it with such a metric, kept outside the repository. The first copy lowered the metric in every state, and its packet (tag 22, a 3-byte S=2 payload at amplitude 50.1 against noise of 28 a rail, -5.9 kHz) failed a hand-mutated copy of the RTL with the same wide change, but the whole sign-off of run 023 still reported mutant 9 alive, since the drawn mutant touches state 4 alone. The second copy lowers state 4's metric alone, and its packet went on tag 18 (a 3-byte S=2 payload at amplitude 53.5, +3.8 kHz). With the mutant applied by hand to a copy of the RTL as the check's netlist has it, ``candidate0`` of state 4 alone, the bench check of this release's testbench failed that run alone::
+We drew weak S=2 and S=8 packets into the noise of ``le_coding`` and ran each through the reference model and through a copy of it with such a metric, kept outside the repository. The first copy lowered the metric in every state, and its packet (tag 22, a 3-byte S=2 payload at amplitude 50.1 against noise of 28 a rail, -5.9 kHz) failed a hand-mutated copy of the RTL with the same wide change, but the whole sign-off of run 023 still reported mutant 9 alive, since the drawn mutant touches state 4 alone. The second copy lowers state 4's metric alone, and its packet went on tag 18 (a 3-byte S=2 payload at amplitude 53.5, +3.8 kHz). With the mutant applied by hand to a copy of the RTL as the check's netlist has it, ``candidate0`` of state 4 alone, the bench check of release 1.4's testbench failed that run alone::
 
     fail run/test=le_coding: BENCH FAIL epoch 0 tid 18 ended after 0 of 3 beats, next expected 12 1 0 00 00120220000be2d2
 
-Both packets stay in the case.
+Since release 1.5 the check sweep does not find the head of the tag 18 packet, so the case expects no beat for it. The same model copy, run on the whole case, decodes tag 27, which the rules do not, so ``le_coding`` still differs under that fault in the model. Both packets stay in the case.
 
 The carry-save products of the front end brought one new survivor, mutant 11 of the draw over all modules. It holds bit 3 of ``first[22:0] & second[22:0]`` in ``compress`` at 0, in the compressor that adds partial-product rows 0, 1 and 2 of the sine product of yQ (``sine_carry_q``). We traced its effect with a copy of the reference model, kept outside the repository, whose front end adds the carry-save rows bit by bit with and without the stuck bit:
 
