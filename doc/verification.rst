@@ -57,7 +57,7 @@ Runs
      - le_strong
      - one transfer a cycle
      - always high
-     - Strong LE Coded packets without noise (amplitudes 1,200 to 1,800) on 15 LE streams. Six are empty S=8 PDUs and nine are S=2 PDUs, and five each lie at 0 Hz, near +13 kHz and near -13 kHz. The chips clip, so the preamble peak is flat over several phases. The 0 Hz packets need the access-address head checked at the middle of the flat top, with tracking starting 4 samples after it. The packets near 13 kHz need a head that ties with the window before it to be taken near the peak. Thirteen more clean packets on other LE streams lie 0.5 to 2 kHz from zero offset, seven empty S=8 and six S=2 PDUs, and need the access-address span's decisions. Seven more need the check sweep or the still NCO: a 4-byte S=2 packet at -2.6 kHz on tag 20, and six packets 13.6 to 19.9 kHz off on the dual-format tags 4, 9, 19, 24, 34 and 39. All 35 frames must match the model beat for beat, with status 0.
+     - Strong LE Coded packets without noise (amplitudes 1,200 to 1,800) on 15 LE streams. Six are empty S=8 PDUs and nine are S=2 PDUs, and five each lie at 0 Hz, near +13 kHz and near -13 kHz. The chips clip, so the preamble peak is flat over several phases. The 0 Hz packets need the access-address head taken at the middle of the flat top where the sweep ties, with tracking starting 4 samples after it. The packets near 13 kHz need a head that ties with the window before it to be taken near the peak. Thirteen more clean packets on other LE streams lie 0.5 to 2 kHz from zero offset, seven empty S=8 and six S=2 PDUs, and need the access-address span's decisions. Seven more need the check sweep or the still NCO: a 4-byte S=2 packet at -2.6 kHz on tag 20, and six packets 13.6 to 19.9 kHz off on the dual-format tags 4, 9, 19, 24, 34 and 39. All 35 frames must match the model beat for beat, with status 0.
    * - ``le_addresses``
      - le_addresses
      - one transfer a cycle
@@ -178,7 +178,7 @@ Acquisition of strong LE signals
 
 Strong LE Coded packets clip the chips, so the preamble match is flat over two or more updates, and the access-address head can only tie with the window 8 symbols before it (Dittany-DEMOD specification, LE_PREAMBLE and Entering LE_TRACK). ``le_strong`` checks these rules on the 15 packets of its case. Three tests of the model check them on single packets:
 
-- ``test_access_head_at_middle_of_flat_peak`` decodes a 4-byte S=2 packet at 0 Hz, whose head is found only at the middle of the flat top, with tracking starting 4 samples after it.
+- ``test_access_head_at_middle_of_flat_peak`` decodes a 4-byte S=2 packet at 0 Hz, whose head is taken at the middle of the flat top (sweep position 1, width 8), with tracking starting 4 samples after it.
 - ``test_access_head_tie_near_peak`` decodes a 4-byte S=2 packet near +13 kHz, whose head ties with the window before it near the peak.
 - ``test_access_head_threshold_at_eight_hypotheses`` was written for a 1-byte S=2 packet at 93 kHz with eight frequency hypotheses, whose head magnitude lies below ``le_threshold`` but above three quarters of it. Since the head must be clear of pattern 16 by an eighth, this packet is lost, and the test is a strict expected failure (Known misses of the LE acquisition). All cases run at H = 2, so the testbench cannot reach it.
 

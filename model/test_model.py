@@ -193,8 +193,8 @@ def test_access_head_not_taken_at_first_repeat():
 
 
 def test_access_head_at_middle_of_flat_peak():
-    # The chips clip, so the preamble peak is flat over several phases. The head is checked at
-    # the middle one, and tracking starts 4 samples after it.
+    # The chips clip, so the preamble peak is flat over several phases. The head ties over the
+    # sweep and is taken at the middle one, and tracking starts 4 samples after it.
     packet = transmitter.le_coded_packet(bytes.fromhex("84945F76"), 2, 2)
     receiver = receive(2, [(packet, 404, Impairments(1200, 0, 5.4615, 0.641))], 404 + packet.duration + 3000,
                        noise=0)

@@ -1,0 +1,35 @@
+Run 024: release 1.5, the check sweep, the clear head and the still NCO
+======================================================================
+
+Release 1.4 still lost LE Coded packets in three places: near zero offset, where the head was checked at one phase and missed; on the dual-format streams, where a false 802.15.4 lock left the LE windows with chips derotated at an 802.15.4 frequency and the head test fired about eight repeats early; and at H = 8 near +/- 93 kHz. Measuring the rates over legal access addresses at fixed offsets found a fourth: near the range limit, some addresses' pattern 17 matches the preamble as well as pattern 16 does. This run mends the rules in the specification, the reference model and the RTL together, adds cases that fail on the previous RTL, and lays the block out again.
+
+Causes
+------
+
+- Near zero offset the middle of the flat top, where the head was checked, lies anywhere within 8 samples of the head's end. Over 200 packets a point of the release 1.4 model, the checked window ended -8 to +7 samples from the head's end at 1 kHz, -6 to +5 at 2.5 kHz and -3 to +2 at 13 kHz (scratch script, default address). The preamble's symbols come in pairs, so its match stays nearly as high a phase or more off the boundary, and the turning carrier decides which phase peaks; the head's match falls by a quarter or more a phase off and then fails ``le_threshold`` or the level test.
+- A dual-format stream's LE preamble matches 802.15.4 symbol 0 at about ``zigbee_threshold`` and takes the stream into ``ZIGBEE_TRACK`` for a symbol, about 14 symbols into the preamble. The NCO then turned at the 802.15.4 frequency while the LE windows went on filling. Leaving ``ZIGBEE_TRACK`` cleared only the 802.15.4 windows, so the LE windows mixed two rotations, ``peak`` and ``aligned`` came from them, and pattern 17 beat or tied them on windows that held only preamble. Marking the LE windows stale on that exit alone made the losses worse (85% to 89% at 20 kHz), since the windows then took 32 symbols to refill and the 802.15.4 match took the stream again in that time.
+- At 20 to 25 kHz the pattern 17 of some legal addresses matches a preamble-only window as well as pattern 16 (its phase path drifts from the preamble's as an offset would), so the head test fired four to eight repeats early. With release 1.4's rules, 0x2240CC4B gave 75.5% and 0xCFBEC2F3 16% of clean S=2 packets at 25 kHz; neither address was measured at a fixed offset before.
+
+Mend
+----
+
+- ``LE_PREAMBLE`` (specification, ``LE_PREAMBLE``): each repeat's check sweep tests the four windows that end 4 samples before to 8 samples after the middle of the flat top, each against the same ``aligned``. The first window that passes is the candidate, replaced by a later one of higher level or of equal level at the middle, and the sweep's last update enters ``LE_TRACK`` with the candidate's hypothesis, ``B[H-1]`` sector and timing (specification, Entering ``LE_TRACK``). ``aligned`` takes the middle's level when the sweep ends without a candidate.
+- Head test: pattern 17's largest ``M`` must be at least pattern 16's plus an eighth (specification, Winner). The correlator's argmax takes both maxima beside its first stage and compares them one stage later.
+- ``ZIGBEE_TRACK`` on a dual-format stream: ``freq`` stays 0 until the first symbol completes, which sets ``f[m]`` of the entry before its frequency step, and leaving ``ZIGBEE_TRACK`` after the first symbol also marks the LE windows stale. On tags 40 to 47 nothing changes: keeping the NCO still there cost 1.5% of 802.15.4 packets at 60 kHz in a scratch run.
+
+RTL: the preamble view of the ``back`` word keeps the candidate in the bits that hold ``freq`` and ``pending`` in the other views, and the front end steps the NCO by no frequency in ``LE_PREAMBLE``; the timer is 9 bits. The 802.15.4 entry hypothesis waits in the length field during the first symbol. ``ID`` reads 0x444D_0005. Verilator ``-Wall`` at H = 2, 4 and 8 gives the same warnings as before the change.
+
+Variants tried on the model and not taken (scratch grid, 200 packets a point): the first passing window of the sweep instead of the best (4510BDF0 at 1 kHz 93.5% against 97%); a sweep that starts at ``p_lock`` (the window before the middle is then missed where the peak locked late; default address at 1 kHz 94% to 95.5%); returning a dual-format stream to ``SEARCH`` when an LE preamble beats its 802.15.4 lock (55% to 64%); a tie tolerance of a quarter of ``aligned`` or of half the peak (no gain); clear margins of a quarter and a half of ``M16`` (these lose the head itself, for example 50.5% of dual-format S=8 packets at zero offset with a quarter).
+
+Tests
+-----
+
+- Model: ``test_head_sweep_near_zero_offset``, ``test_head_sweep_other_address``, ``test_dual_format_stream_after_false_802154_lock`` (the issue's three examples) and ``test_between_bins_at_eight_hypotheses`` (a strict expected failure up to release 1.4) pass; the model of release 1.4 fails all four. ``test_access_head_threshold_at_eight_hypotheses`` (H = 8, 93 kHz) fails since the head must be clear of pattern 16, and stays as a strict expected failure. ``test_format_switch_keeps_front_word`` checks the new stale rule. ``python3 -m pytest -q model``: 67 passed, 1 expected failure.
+- Cases: ``le_strong`` (now 16,200 samples) gains the first example on tag 20 and six clean packets 13.6 to 19.9 kHz off on dual-format tags 4, 9, 19, 24, 34 and 39, the tag-4 packet the third example. ``le_addresses`` gains phases for 0x2240CC4B (8 clean S=2 packets 1.1 to 2.6 kHz from zero), 0x4510BDF0 (3) and 0xF58FA9C1 (6, the first the second example). Each packet was drawn at random and kept where the release 1.4 model loses it in the case: that model decodes 28 of 35 and 24 of 41 frames, missing exactly the 24 new ones. The release 1.4 RTL with these two cases failed both runs at the header of a new packet (verification note, Check sweep, clear head and still NCO).
+- ``backpressure``'s tag-16 packet takes timing 0.15 (from 0.25) so that its header keeps the timestamp pinned by the earlier RTL simulation. ``le_coding``'s weak tag-18 packet is no longer decoded, and the case expects no beat for it; in the model the state-4 branch-metric fault that it caught decodes tag 27, which the rules do not, so the case still differs under that fault.
+- ``make bench``: 16 of 16 items, 213 s of processor time for the twelve runs.
+
+Decode rates
+------------
+
+``python3 model/offset_rates.py`` at this release's model, 200 packets a point, every grid (``--grid offsets``, ``addresses`` and ``dual``, and ``--hypotheses 8``); the figures of release 1.4 are those of run record 023 where it measured the row, and of a scratch run of the release 1.4 model otherwise.
