@@ -33,3 +33,58 @@ Decode rates
 ------------
 
 ``python3 model/offset_rates.py`` at this release's model, 200 packets a point, every grid (``--grid offsets``, ``addresses`` and ``dual``, and ``--hypotheses 8``); the figures of release 1.4 are those of run record 023 where it measured the row, and of a scratch run of the release 1.4 model otherwise.
+
+.. list-table:: Decoded at H = 2, 200 packets a point
+   :header-rows: 1
+
+   * - Packets
+     - Release 1.4
+     - Release 1.5
+   * - S=2, 9 dB, 0 to 25 kHz
+     - 98.5% (2.5 kHz) to 100%
+     - 99.5% to 100%
+   * - S=8, 9 dB, 0 to 25 kHz
+     - 98.5% (2.5 kHz) to 100%
+     - 100%
+   * - S=2 / S=8, 9 dB, 27.5 kHz
+     - 85.5% / 80%
+     - 99.5% / 100%
+   * - S=2 / S=8, 9 dB, 30 kHz
+     - 37.5% / 35%
+     - 65% / 63%
+   * - S=2 / S=8, 3 dB, 0 / 13 / 25 kHz
+     - 98% to 100%
+     - 100%
+   * - Clean, amplitude 600 to 1800, 0, 2.5, 13 and 25 kHz
+     - 94.5% (2.5 kHz) to 100%
+     - 100%
+   * - Clean, amplitude 600 to 1800, 0.5 to 2 kHz
+     - 99% to 100% at 1 and 2 kHz (0.5 and 1.5 kHz not measured)
+     - 98.5% to 100%
+   * - Clean, amplitude 600 to 1800, 3, 10, 15 and 20 kHz
+     - not measured
+     - 100%
+   * - 802.15.4, 9 dB, tags 40 to 47
+     - as before
+     - unchanged, packet for packet
+   * - Sixteen legal addresses, 128 rows at fixed offsets (``--grid addresses``)
+     - 16% to 100%, 46 rows below 98%
+     - 60% to 100%, 4 rows below 98%, none lower than before by more than a packet
+   * - Sixteen legal addresses, offsets spread over 0 to 20 kHz
+     - 98% to 100% (run record 023)
+     - 99.5% to 100%
+   * - Dual-format tags, LE at 2.5 to 25 kHz, 9 dB and clean (``--grid dual``)
+     - 89% to 99%
+     - 99.5% to 100%
+   * - Dual-format tags, LE at 0 Hz, 9 dB and clean
+     - 98.5% to 99.5%
+     - 96.5% to 99%
+   * - Dual-format tags, 802.15.4 at 9 dB, 0 / 40 / 55 / 60 kHz
+     - 99.5% / 100% / 98.5% / 90.5%
+     - 100% / 100% / 97% / 94%
+
+The address rows below 98% are 0xCFBEC2F3 at 25 kHz (60%; 16% before), 0x2240CC4B at 25 kHz (95.5%; 73% before) and at 0 Hz (97%, as before), and 0xC6CB299A at 0 Hz (97.5%, as before). At 0 Hz eight of the sixteen addresses decode 97% to 99.5% of clean S=2 packets, the same figures as before to within a packet. At 25 kHz the head of 0xCFBEC2F3 matches pattern 16 to within a level (36 against 35 in a traced packet), so no test on the two patterns' levels tells it from the preamble there. In the traced dual-format losses at 0 Hz the 802.15.4 match of the LE signal beat the LE peak while the head passed and took the stream into ``ZIGBEE_TRACK``; on the LE-only tags the same rows decode 99.5% to 100%.
+
+At H = 8 (``--hypotheses 8``) the head is found at 93 kHz in 97.5% of S=2 and S=8 packets (85.5% and 92% before) and at 100 kHz in 99% and 97% (96.5% and 97.5%); at 120 kHz 85.5% and 86% (83.5% and 86%), and at the range limit of 125 kHz about a fifth as before. The example of the hole decodes (``test_between_bins_at_eight_hypotheses``); the packet of ``test_access_head_threshold_at_eight_hypotheses`` is lost, its head not clear of pattern 16.
+
+The figures of release 1.4 for rows that run record 023 did not measure come from the same script and seeds run on the model of commit e9b83e5, outside the repository.
