@@ -59,14 +59,14 @@ Decode rates
      - 94.5% (2.5 kHz) to 100%
      - 100%
    * - Clean, amplitude 600 to 1800, 0.5 to 2 kHz
-     - 99% to 100% at 1 and 2 kHz (0.5 and 1.5 kHz not measured)
+     - 99.5% to 100% at 1 and 2 kHz (0.5 and 1.5 kHz not measured)
      - 98.5% to 100%
    * - Clean, amplitude 600 to 1800, 3, 10, 15 and 20 kHz
      - not measured
      - 100%
    * - 802.15.4, 9 dB, tags 40 to 47
      - as before
-     - unchanged, packet for packet
+     - the same figure at every offset
    * - Sixteen legal addresses, 128 rows at fixed offsets (``--grid addresses``)
      - 16% to 100%, 46 rows below 98%
      - 60% to 100%, 4 rows below 98%, none lower than before by more than a packet
@@ -83,7 +83,7 @@ Decode rates
      - 99.5% / 100% / 98.5% / 90.5%
      - 100% / 100% / 97% / 94%
 
-The address rows below 98% are 0xCFBEC2F3 at 25 kHz (60%; 16% before), 0x2240CC4B at 25 kHz (95.5%; 73% before) and at 0 Hz (97%, as before), and 0xC6CB299A at 0 Hz (97.5%, as before). At 0 Hz eight of the sixteen addresses decode 97% to 99.5% of clean S=2 packets, the same figures as before to within a packet. At 25 kHz the head of 0xCFBEC2F3 matches pattern 16 to within a level (36 against 35 in a traced packet), so no test on the two patterns' levels tells it from the preamble there. In the traced dual-format losses at 0 Hz the 802.15.4 match of the LE signal beat the LE peak while the head passed and took the stream into ``ZIGBEE_TRACK``; on the LE-only tags the same rows decode 99.5% to 100%.
+The address rows below 98% are 0xCFBEC2F3 at 25 kHz (60%; 16% before), 0x2240CC4B at 25 kHz (95.5%; 73% before) and at 0 Hz (97%, as before), and 0xC6CB299A at 0 Hz (97.5%, as before). At 0 Hz eight of the sixteen addresses decode 97% to 99.5% of clean S=2 packets, the same figures as before to within a packet. At 25 kHz the head of 0xCFBEC2F3 matches pattern 16 to within a level (36 against 35 in a traced packet), so no test on the two patterns' levels tells it from the preamble there. In the one dual-format loss at 0 Hz that was traced, the 802.15.4 match of the LE signal beat the LE peak inside the access-address head and took the stream into ``ZIGBEE_TRACK``, so the head was never tested; on the LE-only tags the same rows decode 99.5% to 100%.
 
 At H = 8 (``--hypotheses 8``) the head is found at 93 kHz in 97.5% of S=2 and S=8 packets (85.5% and 92% before) and at 100 kHz in 99% and 97% (96.5% and 97.5%); at 120 kHz 85.5% and 86% (83.5% and 86%), and at the range limit of 125 kHz about a fifth as before. The example of the hole decodes (``test_between_bins_at_eight_hypotheses``); the packet of ``test_access_head_threshold_at_eight_hypotheses`` is lost, its head not clear of pattern 16.
 
