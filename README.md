@@ -16,6 +16,8 @@ The picture is the routed layout of run 023, release 1.4 (signal and clock wires
 | 1.1 | f28a914 | 32d3416 / 0c7492c | 1.0 with decaps, spare cells and ECO route | run 013: SIGNOFF PASS, 29 passed, own checks 11 of 11 | SIGNOFF PASS, 29 passed, record 16 of 16 |
 | 1.0 | 627213a | 02bbdae / 0c7492c | none | run 011: SIGNOFF PASS, 29 passed, own checks 11 of 11 | SIGNOFF PASS, 29 passed, record 16 of 16 |
 
+Main holds the RTL of release 1.5 (commit 3906061, `ID` 0x444D_0005): the LE head is tested over a check sweep of four windows around the middle of the flat top, it must be clear of pattern 16 by an eighth, and a dual-format stream's NCO stays still during its first 802.15.4 symbol (specification, `LE_PREAMBLE`, Winner, `ZIGBEE_TRACK`; run record 024). Its layout, run 024, is in progress; until its sign-off the layout figures below are those of release 1.4, whose RTL differs.
+
 Release 1.4 opens block 1 of `LE_TRACK` with the access-address span (specification, `LE_TRACK`; run record 023), which mends LE losses near zero offset and with other access addresses; `ID` reads 0x444D_0004. Its RTL is that of commit 6304fbb, laid out again in run 023; later commits up to the release change tests, cases, documents and the shift SDC and crossing list only, and commits after 9a0e600 change documents only. Release 1.3 changed the LE acquisition (specification, `LE_PREAMBLE` and Entering `LE_TRACK`; run record 021) and carried release 1.2's interrupt-cause rule in the RTL (`ID` 0x444D_0003). The scripts, patches and sign-off configuration of release 1.2's metal-only revision (`eco/`, `signoff/demod_r12.toml`, `designs/demod_r12.json`, `scripts/check_views_equal.py`, `scripts/layer_diff.py`, `scripts/wire_diff.py`) stay in the tree as its record, outside the build and CI, and run at commit b098068.
 
 `signoff run --record` writes `runs/signoff.csv` from each release's database. The hand-off views are not committed. Release 1.0 is rebuilt by `make gds views NUM_CORES=14` at 627213a, but its sign-off configuration predates the outline goals of the current lock, so `signoff lock`, and with it `make signoff`, fails there.
@@ -30,7 +32,7 @@ Figures are those of run 023 (release 1.4: `make signoff NUM_CORES=14 SIGNOFF_AR
 | Bench | all pass | 16 of 16 items, twelve runs |
 | Mutants | 85% of 30, 70% of 20 | 30 of 30 and 20 of 20 in the release run at 9a0e600; the `--record` run at 95f0071, before a packet was added for it, left mutant 9 alive |
 | Coverage | 90% of lines and branches | 99.4% of lines, 98.2% of branches |
-| Decode rates at H = 2 | specification, Usable offset range | release 1.4's rules: LE S=2 at least 99% and S=8 at least 99.5% within +/- 25 kHz at 9 dB except 98.5% at 2.5 kHz; clean packets 99% to 100% at 0 to 2 kHz and 94.5% to 98.5% at 2.5 kHz; 98% to 100% over sixteen legal addresses (run record 023, reference model) |
+| Decode rates at H = 2 | specification, Usable offset range | release 1.5's rules: LE S=2 at least 99.5% and S=8 100% within +/- 25 kHz at 9 dB; clean packets 100% at 0, 2.5 to 25 kHz and 98.5% to 100% at 0.5 to 2 kHz; sixteen legal addresses at fixed offsets 60% to 100%, four rows below 98%; dual-format tags 99.5% to 100% at 2.5 to 25 kHz and 96.5% to 99% at 0 Hz (run record 024, reference model) |
 | Size | about 50,000 cells | 78,290 after synthesis at H = 2, 86,766 placed |
 | Core clock at SS, 5% OCV, 30 ps | 1.0 GHz | setup +19.6 ps (func), +4.58 ns (shift) |
 | Fabric clock, 75 ps | 400 MHz | met |
@@ -59,8 +61,8 @@ None of these is a sign-off check.
 
 - `FREQ_HYPOTHESES` is 2, so acquisition falls short of both standards (run 001; specification, Block sums and hypotheses).
 - The synthesized size is well above the planned 50,000 cells (run 023).
-- The bench takes about 200 s of simulation for its twelve runs against the suggested 40 s (run record 023).
-- LE acquisition still loses clean packets near 2.5 kHz from zero offset (94.5% to 98.5%; 98.5% at 9 dB, below the 99% of S=8), where the preamble peak locks to the phase next to the symbol boundary and the head is missed, and at H = 8 near +/- 93 kHz, midway between two bins (85.5% of S=2 and 92% of S=8 at 9 dB); run record 023. The H = 8 example is a strict expected failure of the model tests (verification note, Known miss of the LE acquisition). The product runs at H = 2.
+- The bench takes about 215 s of simulation for its twelve runs against the suggested 40 s (run record 024).
+- LE acquisition still loses packets with some legal access addresses: 0xCFBEC2F3 decodes 60% of clean S=2 packets at 25 kHz, where its head matches pattern 16 to within a level, and 0x2240CC4B 95.5% there; at 0 Hz eight of sixteen addresses decode 97% to 99.5% of clean packets (0x2240CC4B 97%, 0xC6CB299A 97.5%), below the 100% of the default address. On the dual-format tags LE packets at 0 Hz decode 96.5% to 99% (98.5% to 99.5% before release 1.5), where an 802.15.4 match of the LE signal can take the stream out of `LE_PREAMBLE`, and 802.15.4 packets 97% at 55 kHz and 94% at 60 kHz at 9 dB, below the 99% that tags 40 to 47 reach (run record 024). At H = 8 the head is found in 97.5% of packets at 93 kHz, and ``test_access_head_threshold_at_eight_hypotheses`` (93 kHz) is a strict expected failure of the model tests (verification note, Known misses of the LE acquisition). The product runs at H = 2.
 - Dynamic drop is not judged (integration note, Decoupling).
 - The SRAMs have typical views only, so their timing, power and IR drop are estimates (integration note, SRAM views).
 - The shift-mode SDC and the sign-off's crossing list name the flops at the ends of the scan chains, which the scan stitch orders by placement. Each new layout must set them again: run 021 failed crossings and shift-mode output hold until they were set (run record 021), and run 023 read its ends from the stitched database before its sign-off (run record 023).
@@ -80,7 +82,7 @@ The project needs the tools of the `chip` machine: OpenROAD and OpenROAD-flow-sc
 |---|---|
 | `make ci` | the CI test (`.ci/run`): model tests, `signoff --only lock,design,bench,coverage,mutants`, the flow to scan stitch, `signoff --early`, floorplan and scan checks; from a clean clone of 9a0e600 with an empty HOME, `.ci/run` passed 10 of 10 steps in 28 minutes beside the release run |
 | `make cases`, `make model-test` | `tests/cases/` from the model, the model's pytest suite |
-| `python3 model/offset_rates.py` | decode rates against carrier offset, and with `--grid addresses` over one legal access address for each value of bits 3:0 (specification, Usable offset range; run records 022 and 023) |
+| `python3 model/offset_rates.py` | decode rates against carrier offset; `--grid addresses` over one legal access address for each value of bits 3:0 at fixed offsets, `--grid dual` on the dual-format tags, `--hypotheses 8` at H = 8 (specification, Usable offset range; run record 024) |
 | `make bench` | `signoff --only lock,design,bench` |
 | `make synth floorplan scan_swap pdn place scan_stitch detail_place cts global_route detail_route eco finish gds` | the flow stages, each saving its database in `build/demod/` |
 | `ECO=0`, `ECO_HOLD_MARGIN=9`, `ECO_ROUTE=kept` or `all` | ECO with swaps only, with a hold repair to 9 ps at FF, with a route that keeps every untouched wire, or with every signal wire routed again from the guides (the default `full` turns to `all` after a second stop on DRT-1231) |
