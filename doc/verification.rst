@@ -583,6 +583,31 @@ The whole sign-off of run 023 (run record 023), ``make signoff NUM_CORES=14 SIGN
 
 The packet on tag 18 of ``le_coding`` that catches mutant 9 was added after that record, at commit f18a982. ``signoff run signoff/demod.toml --release -j 14 -D build=build/demod`` at commit 9a0e600 on the same database ran every check again and gave SIGNOFF PASS demod, 29 passed, record 16 of 16, with 30 of 30 mutants over all modules caught (mutant 8 proved equivalent) and 20 of 20 in control logic, and the same bench, coverage and gate-level results.
 
+Release 1.5
+-----------
+
+The whole sign-off of run 024 (run record 024), ``make signoff NUM_CORES=14 SIGNOFF_ARGS=--record`` at commit 0429176, gave SIGNOFF PASS with these function checks:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check
+     - Result
+   * - Design
+     - 14 of 14 items passed
+   * - Bench
+     - 16 of 16 items passed, 12 of 12 runs BENCH PASS, 768 MS/s, 216 s for the runs
+   * - Coverage
+     - 99.61% of lines (2,041 of 2,049), 98.37% of branches (784 of 797)
+   * - Mutants over all modules
+     - 30 of 30 caught, 1 more proved equivalent
+   * - Mutants in control logic
+     - 20 of 20 caught
+   * - Gate-level simulation
+     - 24 of 24 items passed
+   * - RTL match and equivalence
+     - pass
+
 What is not checked
 -------------------
 

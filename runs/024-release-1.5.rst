@@ -88,3 +88,92 @@ The address rows below 98% are 0xCFBEC2F3 at 25 kHz (60%; 16% before), 0x2240CC4
 At H = 8 (``--hypotheses 8``) the head is found at 93 kHz in 97.5% of S=2 and S=8 packets (85.5% and 92% before) and at 100 kHz in 99% and 97% (96.5% and 97.5%); at 120 kHz 85.5% and 86% (83.5% and 86%), and at the range limit of 125 kHz about a fifth as before. The example of the hole decodes (``test_between_bins_at_eight_hypotheses``); the packet of ``test_access_head_threshold_at_eight_hypotheses`` is lost, its head not clear of pattern 16.
 
 The figures of release 1.4 for rows that run record 023 did not measure come from the same script and seeds run on the model of commit e9b83e5, outside the repository.
+
+Layout
+------
+
+A clean clone of 3906061 beside the locked copy, ``make signoff NUM_CORES=14`` from an empty build (times UTC). A first run from 1a6f58d, before the clear-head condition, was stopped in global placement when the address grid showed the losses at 25 kHz.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Stage
+     - Ended
+   * - Synthesis (78,174 cells in Yosys' count, 78,164 in the sign-off's)
+     - 03:41:03
+   * - Floorplan, scan swap, supply grid
+     - 03:42:34
+   * - Global placement, scan stitch (10 chains of 16,336 flops, 4 lockup latches), detailed placement with 32 spare clusters of 27 cells
+     - 03:57:13
+   * - Clock tree (``Mirrored 29969 instances``; setup +24.1 ps, hold +1.1 ps after its repair)
+     - 04:01:53
+   * - Global route with 18,394 decaps (150 pF) and 1,674 hold buffers (setup +14.6 ps, hold -0.8 ps after its repair)
+     - 04:22:19
+   * - Detailed route: 7 passes (22,363, 2,623, 1,401, 30, 2, 2, 0 markers), 1 h 25 min, 37.6 GB at most
+     - 05:48:18
+   * - ECO (348 cells given their RVT twin for hold, none left under 8 ps; setup +30.4 ps, hold +8.0 ps, nothing missed, so no repair and no second route), finish, GDS, views
+     - 05:59
+
+The scan chain ends were read from the stitched database (``4_scan.odb``) while the flow went on, by walking each chain from its ``scan_in`` port: chains 2, 3 and 5 end on ``fabric_clk`` flops (``u_status_crossing.snapshot[59]``, ``u_ahb_slave.ahb_hrdata[2]``, ``u_config_crossing.held_settings[53]``) and chain 4 starts on ``register_address[5]``, the same chains as in run 023. Commit d0bd61a sets the shift SDC's notes and the crossing list to them; the port lists did not change. The run's own sign-off step was stopped as it began, and ``make signoff NUM_CORES=14 SIGNOFF_ARGS=--record`` at 0429176 in the same clone (06:00 to 06:52) rebuilt nothing of the flow and gave::
+
+    signoff: SIGNOFF PASS demod: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+    signoff: scan_shift passed (306 s): scan_shift: PASS 10 chains, 1633..1634 flops, 3484 shift cycles (306 s)
+    signoff: four_state passed (71 s): four_state: PASS no judged output unknown after reset; 615 core and 246 fabric edges, sample_tready rose 130 cycles after the core reset release (70 s)
+    signoff: context_loop passed (82 s): context_loop: PASS context loop at most 23 cycles (bound 47) over 480 accepted samples (81 s)
+    signoff: m7_tracks passed (7 s): m7_tracks: PASS 0 shapes on 1196 reserved tracks
+    signoff: slvt_share passed (8 s): slvt_share: PASS 3.38% of 86724 logic cells are SLVT (limit 25%)
+    signoff: port_skew passed (49 s): port_skew: PASS skew in ps sample 11.0, frame 16.8, ahb 9.5, each register within its limit of the mean (slow corner)
+    signoff: port_skew_fast passed (55 s): port_skew: PASS skew in ps sample 8.1, frame 13.0, ahb 6.6, each register within its limit of the mean (fast corner)
+    signoff: chain_balance passed (7 s): SCAN CHECK PASSED
+    signoff: utilization passed (11 s): FLOORPLAN CHECK PASSED
+    signoff: views_lef passed (4 s): LEF CHECK PASSED
+    signoff: views_liberty passed (137 s): LIBERTY CHECK PASSED at corner ff
+    signoff: 0 own checks failed outside signoff/pending
+
+The bench passed twelve runs (16 of 16 items, 216 s), gate-level simulation 24 of 24 items, and the RTL match and equivalence passed. Coverage was 99.61% of lines (2,041 of 2,049) and 98.37% of branches (784 of 797). Mutants: 30 of 30 over all modules (one more proved equivalent) and 20 of 20 in control logic.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Release 1.4 (run 023)
+     - Release 1.5 (run 024)
+   * - Setup at SS / TT / FF
+     - +19.6 / +140.7 / +194.5 ps
+     - +28.0 / +157.9 / +222.4 ps
+   * - Hold at SS / TT / FF
+     - +21.0 / +13.0 / +5.8 ps
+     - +19.4 / +13.0 / +7.2 ps
+   * - Setup in shift mode at SS
+     - +4.58 ns
+     - +4.61 ns
+   * - Static drop on VDD / VSS
+     - 1.14% / 1.09%
+     - 1.14% / 1.09%
+   * - Power at the workload
+     - 113.1 mW
+     - 112.9 mW
+   * - Cells after synthesis / placed
+     - 78,290 / 86,766
+     - 78,164 / 86,724
+   * - SLVT share
+     - 6.04%
+     - 3.38%
+   * - Wire / vias
+     - 460,327 um / 839,002
+     - 459,358 um / 841,032
+   * - Decaps
+     - 18,616
+     - 18,394
+   * - Router time and markers
+     - 1 h 04 min, 0
+     - 1 h 25 min, 0
+
+The worst setup path at SS runs from ``frame_tready`` to ``u_output_fifo.beats_waiting[23]``, and the worst hold at FF from ``ahb_hwdata[18]`` to ``u_config.u_registers.settings[42]``. The SRAM views are typical only, so the timing through them, power and drop are estimates. The pictures in ``doc/`` come from ``make pictures`` on this database. ``.ci/run`` from a clean clone of 0429176 with an empty HOME ran beside the sign-off and passed 10 of 10 steps in 20 min.
+
+What is open
+------------
+
+- Some legal access addresses: 0xCFBEC2F3 decodes 60% of clean S=2 packets at 25 kHz and 0x2240CC4B 95.5%; at 0 Hz eight of sixteen addresses decode 97% to 99.5%.
+- Dual-format tags at 0 Hz: LE 96.5% to 99% (98.5% to 99.5% before), where an 802.15.4 match of the LE signal can take the stream out of ``LE_PREAMBLE``; 802.15.4 at 55 and 60 kHz 97% and 94%.
+- H = 8: 97.5% at 93 kHz, and ``test_access_head_threshold_at_eight_hypotheses`` is a strict expected failure.

@@ -2,21 +2,22 @@
 
 Dittany-DEMOD is the multichannel Bluetooth LE Coded and IEEE 802.15.4 demodulator of a long-range IoT gateway SoC. It listens on all 40 LE channels and all 16 802.15.4 channels at once: the channelizer sends 48 streams of 12-bit I/Q at 16 MS/s each on one AXI4-Stream, and the block returns decoded, CRC-checked frames on a 64-bit AXI4-Stream, configured over AHB-Lite. It is one flat macro (`demod`) on ASAP7 at a 1.0 GHz core clock, with ten SRAM macros.
 
-![Routed layout of run 023](doc/routed.png)
+![Routed layout of run 024](doc/routed.png)
 
-The picture is the routed layout of run 023, release 1.4 (signal and clock wires, without fill cells or supply grid). The three context macros sit at the north-west, the six window macros along the north centre over the correlator, and the traceback macro at the north-east. Samples enter on the west edge and frames leave on the east edge. The placement coloured by unit is in `doc/placement_units.png` (run 023).
+The picture is the routed layout of run 024, release 1.5 (signal and clock wires, without fill cells or supply grid). The three context macros sit at the north-west, the six window macros along the north centre over the correlator, and the traceback macro at the north-east. Samples enter on the west edge and frames leave on the east edge. The placement coloured by unit is in `doc/placement_units.png` (run 024).
 
 ## Releases
 
 | Release | Commit | Flow / RTL | Base | `make signoff` | `signoff run --release` |
 |---|---|---|---|---|---|
+| 1.5 | the commit that adds this row | 3906061 (shift SDC and crossing list d0bd61a) | none, laid out from the RTL | run 024: SIGNOFF PASS, 28 passed with `--record`, own checks 11 of 11 | not yet run |
 | 1.4 | 9a0e600 | 6304fbb (shift SDC and crossing list df446a9) | none, laid out from the RTL | run 023: SIGNOFF PASS, 28 passed with `--record`, own checks 11 of 11 | SIGNOFF PASS, 29 passed, record 16 of 16 (run 023) |
 | 1.3 | 1998fdf | 75c12e5 (shift SDC and crossing list 29d0aca) | none, laid out from the RTL | run 021: SIGNOFF PASS, 28 passed with `--record`, own checks 11 of 11 | SIGNOFF PASS, 29 passed, record 16 of 16 (run 021) |
 | 1.2 | b098068 | b69f110 / 0c7492c with `eco/` | 1.1, metal layers only | run 020, one clean make: SIGNOFF PASS, 29 passed, own checks 13 of 13 (run 019, same sources over three commits: 30 passed) | SIGNOFF PASS, 30 passed, record 16 of 16 (run 020) |
 | 1.1 | f28a914 | 32d3416 / 0c7492c | 1.0 with decaps, spare cells and ECO route | run 013: SIGNOFF PASS, 29 passed, own checks 11 of 11 | SIGNOFF PASS, 29 passed, record 16 of 16 |
 | 1.0 | 627213a | 02bbdae / 0c7492c | none | run 011: SIGNOFF PASS, 29 passed, own checks 11 of 11 | SIGNOFF PASS, 29 passed, record 16 of 16 |
 
-Main holds the RTL of release 1.5 (commit 3906061, `ID` 0x444D_0005): the LE head is tested over a check sweep of four windows around the middle of the flat top, it must be clear of pattern 16 by an eighth, and a dual-format stream's NCO stays still during its first 802.15.4 symbol (specification, `LE_PREAMBLE`, Winner, `ZIGBEE_TRACK`; run record 024). Its layout, run 024, is in progress; until its sign-off the layout figures below are those of release 1.4, whose RTL differs.
+Release 1.5 tests the LE head over a check sweep of four windows around the middle of the flat top, requires it to be clear of pattern 16 by an eighth, and keeps a dual-format stream's NCO still during its first 802.15.4 symbol (specification, `LE_PREAMBLE`, Winner, `ZIGBEE_TRACK`; run record 024); `ID` reads 0x444D_0005. Its RTL is that of commit 3906061, laid out in run 024; later commits up to the release change documents, a comment of the model tests, the shift SDC's notes and the crossing list only.
 
 Release 1.4 opens block 1 of `LE_TRACK` with the access-address span (specification, `LE_TRACK`; run record 023), which mends LE losses near zero offset and with other access addresses; `ID` reads 0x444D_0004. Its RTL is that of commit 6304fbb, laid out again in run 023; later commits up to the release change tests, cases, documents and the shift SDC and crossing list only, and commits after 9a0e600 change documents only. Release 1.3 changed the LE acquisition (specification, `LE_PREAMBLE` and Entering `LE_TRACK`; run record 021) and carried release 1.2's interrupt-cause rule in the RTL (`ID` 0x444D_0003). The scripts, patches and sign-off configuration of release 1.2's metal-only revision (`eco/`, `signoff/demod_r12.toml`, `designs/demod_r12.json`, `scripts/check_views_equal.py`, `scripts/layer_diff.py`, `scripts/wire_diff.py`) stay in the tree as its record, outside the build and CI, and run at commit b098068.
 
@@ -24,35 +25,35 @@ Release 1.4 opens block 1 of `LE_TRACK` with the access-address span (specificat
 
 ## Targets
 
-Figures are those of run 023 (release 1.4: `make signoff NUM_CORES=14 SIGNOFF_ARGS=--record` at 95f0071 on the layout built from 6304fbb, whose flow and RTL equal the release's) unless a row names another run.
+Figures are those of run 024 (release 1.5: `make signoff NUM_CORES=14 SIGNOFF_ARGS=--record` at 0429176 on the layout built from 3906061, whose flow and RTL equal the release's) unless a row names another run.
 
 | Target | Limit | Measured |
 |---|---|---|
 | Throughput | 768 MS/s | 768 MS/s |
 | Bench | all pass | 16 of 16 items, twelve runs |
-| Mutants | 85% of 30, 70% of 20 | 30 of 30 and 20 of 20 in the release run at 9a0e600; the `--record` run at 95f0071, before a packet was added for it, left mutant 9 alive |
-| Coverage | 90% of lines and branches | 99.4% of lines, 98.2% of branches |
+| Mutants | 85% of 30, 70% of 20 | 30 of 30 and 20 of 20 |
+| Coverage | 90% of lines and branches | 99.6% of lines, 98.4% of branches |
 | Decode rates at H = 2 | specification, Usable offset range | release 1.5's rules: LE S=2 at least 99.5% and S=8 100% within +/- 25 kHz at 9 dB; clean packets 100% at 0, 2.5 to 25 kHz and 98.5% to 100% at 0.5 to 2 kHz; sixteen legal addresses at fixed offsets 60% to 100%, four rows below 98%; dual-format tags 99.5% to 100% at 2.5 to 25 kHz and 96.5% to 99% at 0 Hz (run record 024, reference model) |
-| Size | about 50,000 cells | 78,290 after synthesis at H = 2, 86,766 placed |
-| Core clock at SS, 5% OCV, 30 ps | 1.0 GHz | setup +19.6 ps (func), +4.58 ns (shift) |
+| Size | about 50,000 cells | 78,164 after synthesis at H = 2, 86,724 placed |
+| Core clock at SS, 5% OCV, 30 ps | 1.0 GHz | setup +28.0 ps (func), +4.61 ns (shift) |
 | Fabric clock, 75 ps | 400 MHz | met |
-| Hold, every mode and corner | met | +5.8 ps at FF |
-| Clocks | tree built, slew, port-register spread | pass, 16,381 clock pins, clock slew at most 34.0 ps at TT |
+| Hold, every mode and corner | met | +7.2 ps at FF |
+| Clocks | tree built, slew, port-register spread | pass, 16,414 clock pins, clock slew at most 37.3 ps at TT |
 | Utilization at start | 46% | 46% with scan flops, 50% after routing |
 | Outline | 3:2, long side east-west, fixed at RTL freeze | die 229.608 x 153.090 um, core 225.288 x 148.770 um |
 | Electrical | Liberty's slew, capacitance and fanout | met |
-| Routing | no violation, open or short | 0 markers, 0 opens of 86,251 nets, 460,327 um |
+| Routing | no violation, open or short | 0 markers, 0 opens of 86,208 nets, 459,358 um |
 | DRC | the flow's deck, no rule beyond a stock block's | 0 judged markers |
 | LVS | every pin on its net | pass |
 | Static IR drop (requirement) | 2% per rail | 1.14% on VDD, 1.09% on VSS (estimate) |
-| Decoupling | not a sign-off check | 18,616 decaps, 150 pF (estimate) |
+| Decoupling | not a sign-off check | 18,394 decaps, 150 pF (estimate) |
 | Spare cells | not a sign-off check | 864 in 32 clusters, all free |
-| Power | as reported | 113.1 mW at the workload (estimate) |
-| SLVT share | at most 25% | 6.04% |
-| Scan | ten chains within 5% | 10 chains of 1,630 to 1,631 flops, shift passes |
+| Power | as reported | 112.9 mW at the workload (estimate) |
+| SLVT share | at most 25% | 3.38% |
+| Scan | ten chains within 5% | 10 chains of 1,633 to 1,634 flops, shift passes |
 | Context loop (requirement 7) | within 48 cycles | at most 23 cycles |
 | M7 reserved tracks (requirement 9) | no shape | 0 shapes on 1,196 tracks |
-| Port-register skew | within the limit of the mean | sample 14.3, frame 8.0, AHB 4.6 ps at SS |
+| Port-register skew | within the limit of the mean | sample 11.0, frame 16.8, AHB 9.5 ps at SS |
 | Equivalence, RTL match, structure, crossings, gate-level simulation | sign-off bars | pass |
 
 ## Open items
@@ -60,14 +61,14 @@ Figures are those of run 023 (release 1.4: `make signoff NUM_CORES=14 SIGNOFF_AR
 None of these is a sign-off check.
 
 - `FREQ_HYPOTHESES` is 2, so acquisition falls short of both standards (run 001; specification, Block sums and hypotheses).
-- The synthesized size is well above the planned 50,000 cells (run 023).
+- The synthesized size is well above the planned 50,000 cells (run 024).
 - The bench takes about 215 s of simulation for its twelve runs against the suggested 40 s (run record 024).
 - LE acquisition still loses packets with some legal access addresses: 0xCFBEC2F3 decodes 60% of clean S=2 packets at 25 kHz, where its head matches pattern 16 to within a level, and 0x2240CC4B 95.5% there; at 0 Hz eight of sixteen addresses decode 97% to 99.5% of clean packets (0x2240CC4B 97%, 0xC6CB299A 97.5%), below the 100% of the default address. On the dual-format tags LE packets at 0 Hz decode 96.5% to 99% (98.5% to 99.5% before release 1.5), where an 802.15.4 match of the LE signal can take the stream out of `LE_PREAMBLE`, and 802.15.4 packets 97% at 55 kHz and 94% at 60 kHz at 9 dB, below the 99% that tags 40 to 47 reach (run record 024). At H = 8 the head is found in 97.5% of packets at 93 kHz, and ``test_access_head_threshold_at_eight_hypotheses`` (93 kHz) is a strict expected failure of the model tests (verification note, Known misses of the LE acquisition). The product runs at H = 2.
 - Dynamic drop is not judged (integration note, Decoupling).
 - The SRAMs have typical views only, so their timing, power and IR drop are estimates (integration note, SRAM views).
-- The shift-mode SDC and the sign-off's crossing list name the flops at the ends of the scan chains, which the scan stitch orders by placement. Each new layout must set them again: run 021 failed crossings and shift-mode output hold until they were set (run record 021), and run 023 read its ends from the stitched database before its sign-off (run record 023).
+- The shift-mode SDC and the sign-off's crossing list name the flops at the ends of the scan chains, which the scan stitch orders by placement. Each new layout must set them again: run 021 failed crossings and shift-mode output hold until they were set (run record 021), and runs 023 and 024 read their ends from the stitched database before their sign-off (run records 023 and 024).
 - A real ECO repair reroutes the whole block, about an hour on 14 threads (run 015), and can stop with DRT-1231 on untouched pins several times (run 019). The route that keeps untouched wires left a marker on release 1.2's revision (run 018). So every ECO route changes M1 to M7 and V1 to V6.
-- The clock tree stage's mirroring step breaks ties in an order that varies between runs, so clean builds of one commit on one machine give different layouts and figures (runs 016, 019 and 020; Notes across runs). Releases 1.3 and 1.4 were laid out without a fix.
+- The clock tree stage's mirroring step breaks ties in an order that varies between runs, so clean builds of one commit on one machine give different layouts and figures (runs 016, 019 and 020; Notes across runs). Releases 1.3 to 1.5 were laid out without a fix.
 - Figures differ between machines of one kind (Notes across runs).
 
 ## Tools
@@ -80,7 +81,7 @@ The project needs the tools of the `chip` machine: OpenROAD and OpenROAD-flow-sc
 
 | Command | What it does |
 |---|---|
-| `make ci` | the CI test (`.ci/run`): model tests, `signoff --only lock,design,bench,coverage,mutants`, the flow to scan stitch, `signoff --early`, floorplan and scan checks; from a clean clone of 9a0e600 with an empty HOME, `.ci/run` passed 10 of 10 steps in 28 minutes beside the release run |
+| `make ci` | the CI test (`.ci/run`): model tests, `signoff --only lock,design,bench,coverage,mutants`, the flow to scan stitch, `signoff --early`, floorplan and scan checks; from a clean clone of 0429176 with an empty HOME, `.ci/run` passed 10 of 10 steps in 20 minutes beside the sign-off of run 024 |
 | `make cases`, `make model-test` | `tests/cases/` from the model, the model's pytest suite |
 | `python3 model/offset_rates.py` | decode rates against carrier offset; `--grid addresses` over one legal access address for each value of bits 3:0 at fixed offsets, `--grid dual` on the dual-format tags, `--hypotheses 8` at H = 8 (specification, Usable offset range; run record 024) |
 | `make bench` | `signoff --only lock,design,bench` |
