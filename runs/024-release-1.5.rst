@@ -25,7 +25,7 @@ Tests
 -----
 
 - Model: ``test_head_sweep_near_zero_offset``, ``test_head_sweep_other_address``, ``test_dual_format_stream_after_false_802154_lock`` (the issue's three examples) and ``test_between_bins_at_eight_hypotheses`` (a strict expected failure up to release 1.4) pass; the model of release 1.4 fails all four. ``test_access_head_threshold_at_eight_hypotheses`` (H = 8, 93 kHz) fails since the head must be clear of pattern 16, and stays as a strict expected failure. ``test_format_switch_keeps_front_word`` checks the new stale rule. ``python3 -m pytest -q model``: 67 passed, 1 expected failure.
-- Cases: ``le_strong`` (now 16,200 samples) gains the first example on tag 20 and six clean packets 13.6 to 19.9 kHz off on dual-format tags 4, 9, 19, 24, 34 and 39, the tag-4 packet the third example. ``le_addresses`` gains phases for 0x2240CC4B (8 clean S=2 packets 1.1 to 2.6 kHz from zero), 0x4510BDF0 (3) and 0xF58FA9C1 (6, the first the second example). Each packet was drawn at random and kept where the release 1.4 model loses it in the case: that model decodes 28 of 35 and 24 of 41 frames, missing exactly the 24 new ones. The release 1.4 RTL with these two cases failed both runs at the header of a new packet (verification note, Check sweep, clear head and still NCO).
+- Cases: ``le_strong`` (now 16,200 samples) gains the first example on tag 20 and six clean packets 13.6 to 19.9 kHz off on dual-format tags 4, 9, 19, 24, 34 and 39, the tag-4 packet the third example. ``le_addresses`` gains phases for 0x2240CC4B (8 clean S=2 packets 1.1 to 2.6 kHz from zero), 0x4510BDF0 (3) and 0xF58FA9C1 (6, the first the second example). Each packet was drawn at random and kept where the release 1.4 model loses it in the case: that model decodes 28 of 35 and 24 of 41 frames, missing exactly the 24 new ones. The release 1.4 RTL with these two cases, run to the end, gave no beat on the seven new tags of ``le_strong`` and stopped short on the twelve tags of ``le_addresses`` that carry the new packets; on older packets its headers came one stream sample apart from this release's (verification note, Check sweep, clear head and still NCO).
 - ``backpressure``'s tag-16 packet takes timing 0.15 (from 0.25) so that its header keeps the timestamp pinned by the earlier RTL simulation. ``le_coding``'s weak tag-18 packet is no longer decoded, and the case expects no beat for it; in the model the state-4 branch-metric fault that it caught decodes tag 27, which the rules do not, so the case still differs under that fault.
 - ``make bench``: 16 of 16 items, 213 s of processor time for the twelve runs.
 
