@@ -223,49 +223,6 @@ The release 1.4 model fails all four. The release 1.4 RTL (commit e9b83e5, with 
 
 Run to the end with ``+failures=1000`` (the sign-off's compiled bench of that RTL, run by hand), ``le_strong`` gave no beat on any of the seven tags of the new packets (4, 9, 19, 20, 24, 34 and 39, each ``ended after 0 of 3`` or ``4 beats``) and header timestamps one stream sample apart on nine older packets. ``le_addresses`` stopped short on the twelve tags that carry the 17 new packets (``ended after`` the beats of the earlier phases), with header timestamps one stream sample apart on nine more frames.
 
-Known misses of the LE acquisition). All cases run at H = 2, so the testbench cannot reach it.
-
-The run was first made to fail on the previous RTL (commit c751deb). It stopped at its first mismatch::
-
-    BENCH FAIL epoch 0 tid 22 beat 0 is 16 1 0 00 0016021c0004b0a6, expected 16 1 0 00 0016021c0004b3d6
-
-With ``+failures=1000`` the run went on to the end. Tags 2, 22 and 33 opened a frame with a header 816 transfers (17 stream samples) early, followed by wrong payload beats and no closing beat. The other 12 tags gave no beats, and ``FRAMES`` read 0. The model of that commit failed the three tests, each with no frame decoded (``assert [] == [(..., 0)]``). 
-
-Access-address span
--------------------
-
-Block 1 of ``LE_TRACK`` opens with the access-address span (Dittany-DEMOD specification, ``LE_TRACK``). It is checked on whole packets by ``le_strong`` (13 clean packets 0.5 to 2 kHz from zero offset, S=2 and S=8) and ``le_addresses`` (24 clean S=2 packets with three legal addresses whose bits 3:0 are 0000, 0001 and 1011), and on every LE packet of the other cases, whose beats it leaves as they were except tag 27 of ``le_coding`` (below). The packets of both cases were drawn at random and kept where the reference model without the span lost them. Two tests of the model check single packets:
-
-- ``test_access_span_near_zero_offset``: tag 11, S=2, header 0x6D, payload A3 EC 3E 09, amplitude 1200, -1199 Hz, carrier phase 3.6944 rad, start sample 412, timing 0.5265. The frame carries 6D 04 A3 EC 3E 09 97 79 63.
-- ``test_access_span_head_found_early``: ``ACCESS_ADDRESS`` = 0x50819C70, tag 3, S=2, header 0x46, payload 8F 6B 58 78, amplitude 900, +5498 Hz, phase 2.0557 rad, start 414, timing 0.7575. The head test fires two repeats early, and the frame carries 46 04 8F 6B 58 78 51 B6 D6.
-
-``test_le_rejected_without_beats`` still rejects an address that differs from ``ACCESS_ADDRESS`` in bit 7 only, since the trellis runs through the span and the flush compares bits 4 to 31.
-
-Both tests failed as strict expected failures on the model of commit b1ac2cf, which lost both packets, and pass on this release's model. The new cases were first run on the previous RTL (the RTL of commit b1ac2cf, with the ``ID`` that it reads) with this release's testbench and cases, by ``signoff run signoff/demod.toml -j 4 --only lock,design,bench``. The bench check failed three runs, each at its first mismatch::
-
-    fail run/test=le_coding: BENCH FAIL epoch 0 tid 27 beat 0 not expected: 1b 1 0 00 001b021d00058c0b
-    fail run/test=le_strong: BENCH FAIL epoch 0 tid 38 beat 0 is 26 1 0 00 0026021c00047f96, expected 26 1 0 00 0026021c00048296
-    fail run/test=le_addresses: BENCH FAIL epoch 0 tid 3 beat 0 is 03 1 0 00 0003021f0011e053, expected 03 1 0 00 00030221000b4543
-
-Run to the end with ``+failures=1000``, ``le_strong`` failed on all 13 tags of the new packets (31 reports) and on none of the 15 older ones, and ``le_addresses`` on 16 tags (18 reports). ``le_coding`` fails only on tag 27: the previous rules decode this weak packet, at about 1.5 dB, and the span's decisions move the loops so that this draw of it is lost. Over 300 packets a point at 0 to 3 dB and 0, 6 and 13 kHz the model with the span decodes no fewer LE packets than without it (run record 023), so the case keeps the packet and expects no beat.
-
-Check sweep, clear head and still NCO
--------------------------------------
-
-The head is tested over the check sweep of four windows around the middle of the flat top, it must be clear of pattern 16 by an eighth, and a dual-format stream's NCO stays still during its first 802.15.4 symbol (Dittany-DEMOD specification, ``LE_PREAMBLE``, Winner and ``ZIGBEE_TRACK``). The rules are checked on whole packets by ``le_strong`` (a clean S=2 packet at -2.6 kHz, and six clean packets 13.6 to 19.9 kHz off on dual-format tags) and ``le_addresses`` (17 clean S=2 packets 1.1 to 2.6 kHz from zero offset with 0x2240CC4B, 0x4510BDF0 and 0xF58FA9C1), and on every LE packet of the other cases. Each of these packets was drawn at random and kept where the release 1.4 model lost it in its case: that model decodes 28 of 35 frames of ``le_strong`` and 24 of 41 of ``le_addresses``, missing exactly the 24 new ones. Four tests of the model check the examples on single packets, each clean and followed by 3,000 zero samples:
-
-- ``test_head_sweep_near_zero_offset``: tag 11, S=2, header 0x80, payload A5 DF D4 5A, amplitude 1200, -2581 Hz, phase 3.9061 rad, start 412, timing 0.1541. The middle of the flat top lies three samples before the head's end; the frame carries 80 04 A5 DF D4 5A 95 67 D2. The same packet is on tag 20 of ``le_strong``, where tag 11 is taken.
-- ``test_head_sweep_other_address``: ``ACCESS_ADDRESS`` = 0xF58FA9C1, tag 2, S=2, header 0x58, payload F0 F7 A0 71, amplitude 900, +1719 Hz, phase 4.3283 rad, start 411, timing 0.2714. The frame carries 58 04 F0 F7 A0 71 21 B1 52; the packet is also the first of that address in ``le_addresses``.
-- ``test_dual_format_stream_after_false_802154_lock``: tag 4, S=8, header 0xA7, payload 89 2A 6F 85, amplitude 1607, +11584 Hz, phase 5.7742 rad, start 409, timing 0.6832. The LE preamble takes the stream into ``ZIGBEE_TRACK`` for one symbol; the frame carries A7 04 89 2A 6F 85 D8 99 D9. The same packet is on tag 4 of ``le_strong``.
-- ``test_between_bins_at_eight_hypotheses``: H = 8, tag 10, S=2, header 0x61, payload 08, amplitude 900, +93 kHz, phase 2.1022 rad, start 413, timing 0.3325. The frame carries 61 01 08 CB CC BB. It was a strict expected failure up to release 1.4.
-
-The release 1.4 model fails all four. The release 1.4 RTL (commit e9b83e5, with the testbench of that commit and this release's ``le_strong`` and ``le_addresses``) failed both runs at their first mismatch, each the header of a new packet::
-
-    fail run/test=le_strong: BENCH FAIL epoch 0 tid 35 beat 0 is 23 1 0 00 0023001e00048233, expected 23 1 0 00 0023001e00048203
-    fail run/test=le_addresses: BENCH FAIL epoch 0 tid 31 beat 0 is 1f 1 0 00 001f02240004984f, expected 1f 1 0 00 001f02240004987f
-
-Those runs were not taken to the end with ``+failures``, so the RTL's losses on the other new packets rest on the model's.
-
 Known misses of the LE acquisition
 ----------------------------------
 
