@@ -221,7 +221,7 @@ The release 1.4 model fails all four. The release 1.4 RTL (commit e9b83e5, with 
     fail run/test=le_strong: BENCH FAIL epoch 0 tid 35 beat 0 is 23 1 0 00 0023001e00048233, expected 23 1 0 00 0023001e00048203
     fail run/test=le_addresses: BENCH FAIL epoch 0 tid 31 beat 0 is 1f 1 0 00 001f02240004984f, expected 1f 1 0 00 001f02240004987f
 
-Run to the end with ``+failures=1000`` (the sign-off's compiled bench of that RTL, run by hand), ``le_strong`` gave no beat on any of the seven tags of the new packets (4, 9, 19, 20, 24, 34 and 39, each ``ended after 0 of 3`` or ``4 beats``) and header timestamps one stream sample apart on nine older packets. ``le_addresses`` stopped short on the twelve tags that carry the 17 new packets (``ended after`` the beats of the earlier phases), with header timestamps one stream sample apart on nine more frames.
+Run to the end with ``+failures=1000`` (the sign-off's compiled bench of that RTL, run by hand), ``le_strong`` gave no beat on any of the seven tags of the new packets (4, 9, 19, 20, 24, 34 and 39, each ``ended after 0 of 3`` or ``4 beats``) and header timestamps one stream sample apart on nine older packets. ``le_addresses`` stopped short on the twelve tags that carry the 17 new packets (``ended after`` the beats of the earlier phases), with header timestamps one stream sample apart on ten frames of the older packets.
 
 Known misses of the LE acquisition
 ----------------------------------
