@@ -171,6 +171,8 @@ The bench passed twelve runs (16 of 16 items, 216 s), gate-level simulation 24 o
 
 The worst setup path at SS runs from ``frame_tready`` to ``u_output_fifo.beats_waiting[23]``, and the worst hold at FF from ``ahb_hwdata[18]`` to ``u_config.u_registers.settings[42]``. The SRAM views are typical only, so the timing through them, power and drop are estimates. The pictures in ``doc/`` come from ``make pictures`` on this database. ``.ci/run`` from a clean clone of 0429176 with an empty HOME ran beside the sign-off and passed 10 of 10 steps in 20 min.
 
+The record went into ``runs/signoff.csv`` (commit 0f2c254, release 1.5). With the clone at 0f2c254, ``signoff run signoff/demod.toml --release -j 14 -D build=build/demod --out build/signoff/release`` (07:00 to 07:38) gave ``SIGNOFF PASS demod: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults``, with ``record`` 16 of 16 against the committed figures, 30 of 30 and 20 of 20 mutants caught, and the same bench, coverage and gate-level results. ``.ci/run`` from a clean clone of 0f2c254 with an empty HOME ran beside it and passed 10 of 10 steps in 23 min.
+
 What is open
 ------------
 
