@@ -323,7 +323,7 @@ Configuration registers
    * - 0x000
      - ``ID``
      - RO
-     - 0x444D_0005 (1.5), 0x444D_0004 (1.4), 0x444D_0003 (1.3), 0x444D_0002 (1.2), 0x444D_0001 (1.0 and 1.1)
+     - 0x444D_0006 (1.6), 0x444D_0005 (1.5), 0x444D_0004 (1.4), 0x444D_0003 (1.3), 0x444D_0002 (1.2), 0x444D_0001 (1.0 and 1.1)
      - [31:16] block identifier, [15:0] revision
      -
    * - 0x004

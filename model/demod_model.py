@@ -321,8 +321,9 @@ class Receiver:
         if repeat >= HEAD_FIRST_REPEAT and position < 4:
             if position == 1:
                 stream.next_aligned = level
-            if (pattern == ACCESS_HEAD_PATTERN and magnitude >= self.head_threshold()
-                    and self.head_clear(chips_i, chips_q, magnitude) and self.head_level_hit(stream, level)):
+            if (pattern == ACCESS_HEAD_PATTERN and self.head_hit(stream, magnitude, level)
+                    and ((self.head_clear(chips_i, chips_q, magnitude) and self.head_level_hit(stream, level))
+                         or self.head_rise_hit(stream, level))):
                 best = stream.candidate
                 if best is None or level > best[0] or (level == best[0] and position == 1):
                     last_block = self.correlator.last_block_sum(chips_i, chips_q, ACCESS_HEAD_PATTERN)
@@ -343,6 +344,15 @@ class Receiver:
         preamble = self.correlate(chips_i, chips_q, [LE_PREAMBLE_PATTERN])[2]
         return magnitude >= preamble + (preamble >> 3)
 
+    def head_rise_hit(self, stream, level):
+        # Near the range limit the head of some access addresses is not clear of pattern 16, but
+        # its level still rises well above the middle of the repeat before. At H = 8 the rise
+        # passes more windows early than heads.
+        aligned = stream.aligned_level
+        peak = stream.peak
+        return (self.hypotheses != 8 and level >= aligned + (aligned >> 2) + (aligned >> 4)
+                and level >= peak - (peak >> 2))
+
     @staticmethod
     def head_level_hit(stream, level):
         # A tie with the window before is taken only near the peak. A weaker tie is more often
@@ -351,12 +361,15 @@ class Receiver:
         peak = stream.peak
         return level > aligned or (level >= aligned - (aligned >> 3) and level >= peak - (peak >> 2))
 
-    def head_threshold(self):
-        # Midway between the bins at H = 8 the head loses up to 6 dB and is tried at one phase only.
+    def head_hit(self, stream, magnitude, level):
+        # A head within a quarter of the peak may fall a quarter short of le_threshold: at zero
+        # offset the bins tie, and clipped chips bring a weak preamble down to le_threshold. Midway
+        # between the bins at H = 8 the head loses up to 6 dB and is tried at one phase only.
         threshold = self.config.le_threshold
+        low = magnitude >= threshold - (threshold >> 2)
         if self.hypotheses == 8:
-            threshold -= threshold >> 2
-        return threshold
+            return low
+        return magnitude >= threshold or (low and level >= stream.peak - (stream.peak >> 2))
 
     def enter_le_track(self, stream):
         # at the last update of the check sweep, with the candidate that it kept
@@ -679,12 +692,15 @@ class Receiver:
             return
         if mode == MODE_LE_PREAMBLE:
             # stronger 802.15.4 preamble takes the stream
+            # The LE preamble and head match symbol 0 about as well as pattern 16, so the 802.15.4
+            # level must beat the LE peak by a quarter.
+            bar = stream.peak + (stream.peak >> 2)
             magnitude = self.symbol_zero_level(chips_i, chips_q)
-            if magnitude < config.zigbee_threshold or sat_unsigned(magnitude >> 2, 8) <= stream.peak:
+            if magnitude < config.zigbee_threshold or sat_unsigned(magnitude >> 2, 8) <= bar:
                 return
             pattern, bin_index, magnitude, _, _ = self.correlate(chips_i, chips_q, symbols)
             if (pattern == 0 and magnitude >= config.zigbee_threshold
-                    and sat_unsigned(magnitude >> 2, 8) > stream.peak):
+                    and sat_unsigned(magnitude >> 2, 8) > bar):
                 self.switch_format(stream)
                 self.enter_zigbee_track(stream, phase, bin_index, magnitude)
             return
@@ -758,6 +774,8 @@ class Receiver:
         state = stream.zigbee_state
         if state == ZIGBEE_PREAMBLE:
             if symbol == 0:
+                # an LE preamble must beat the tracked symbols, not just the entry
+                stream.peak = max(stream.peak, sat_unsigned(magnitude >> 2, 8))
                 stream.symbol_count += 1
                 if stream.symbol_count >= 13:
                     self.return_to_search(stream)

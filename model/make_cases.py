@@ -354,6 +354,13 @@ def case_le_strong():
             (39, 8, "", 0x02, 684, Impairments(948, 19917, 2.407, 1.0))):
         plan.add(tag, transmitter.le_coded_packet(bytes.fromhex(data), tag, spreading, header=header), start,
                  impairments)
+
+    # Two examples on the free dual-format tags: an LE packet at 0 Hz whose preamble and head an
+    # 802.15.4 match took twice, and an 802.15.4 packet at -54 kHz whose preamble an LE match took
+    # during the SFD. Release 1.5's rules lost both (run record 025).
+    plan.add(14, transmitter.le_coded_packet(bytes.fromhex("66c2cedb"), 14, 8, header=0x14), 415,
+             Impairments(1518, 0, 0.2939, 0.3272))
+    plan.add(29, transmitter.zigbee_packet(bytes.fromhex("490bb5")), 400, Impairments(1337, -54346, 5.5242, 0.6758))
     return plan
 
 
@@ -413,6 +420,26 @@ ADDRESS_PHASES = (
         (22, "31", 310, Impairments(1623, 2010, 4.295, 0.152)),
         (0, "b8", 352, Impairments(1162, -1097, 6.053, 0.02)),
         (3, "", 447, Impairments(779, 1222, 4.59, 0.013)))),
+    # Clean packets at 0 Hz, whose head on clipped chips falls below le_threshold near odd
+    # multiples of 45 degrees of carrier phase, and at +/-25 kHz with an address whose head is not
+    # clear of pattern 16 there. Each was drawn at random and kept where release 1.5's rules lost
+    # it (run record 025); the first packet of each address is an example.
+    (0x5BABC6D0, (
+        (3, ("f6514f40", 0x43), 401, Impairments(1325, 0, 2.3505, 0.0473)),
+        (8, "", 407, Impairments(634, -88, 2.3551, 0.985)),
+        (11, "", 302, Impairments(788, -32, 2.4312, 0.548)),
+        (35, "2b", 166, Impairments(1741, -204, 6.2384, 0.702)),
+        (33, "", 134, Impairments(1687, 55, 2.2315, 0.977)),
+        (6, "2c", 210, Impairments(1608, -86, 2.3251, 0.977)))),
+    (0xCFBEC2F3, (
+        (10, ("717a8195", 0x8D), 405, Impairments(900, -25e3, 6.2549, 0.7927)),
+        (30, "1f98", 452, Impairments(1316, 24726, 4.9654, 0.91)),
+        (35, "", 509, Impairments(1125, -24850, 1.7487, 0.616)),
+        (13, "", 324, Impairments(672, -25130, 0.0029, 0.342)),
+        (11, "f229", 312, Impairments(1583, 25277, 5.8979, 0.809)),
+        (17, "60", 535, Impairments(1335, 24967, 3.8367, 0.218)),
+        (36, "8f", 201, Impairments(1333, -24862, 1.8111, 0.258)),
+        (22, "e4da", 127, Impairments(1301, 24970, 3.8499, 0.323)))),
 )
 ADDRESS_PHASE_SAMPLES = 9000
 

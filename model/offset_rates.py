@@ -91,31 +91,35 @@ def conditions(hypotheses, grid):
     default = ADVERTISING_ADDRESS
     if grid == "addresses":
         # a legal address for each value of bits 3:0: noise-free S=2 at fixed offsets, S=8 at
-        # 9 dB, then the spread rows of the earlier grid
+        # 9 dB, both at 9 dB at the range limit, then the spread rows
         rows = []
         for low_bits in range(16):
             address = address_with_low_bits(low_bits)
-            rows += [("le_s2", offset, 900.0, None, 0, address, "le") for offset in (0, 1e3, 2e3, 2.5e3, 13e3, 25e3)]
+            rows += [("le_s2", offset, 900.0, None, 0, address, "le") for offset in (0, 1e3, 2e3, 2.5e3, 13e3, 20e3, 25e3)]
             rows += [("le_s8", offset, AMPLITUDE, 9, 20, address, "le") for offset in (1.5e3, 13e3)]
+            rows += [(kind, 25e3, AMPLITUDE, 9, 20, address, "le") for kind in ("le_s2", "le_s8")]
         for low_bits in range(16):
             address = address_with_low_bits(low_bits)
             rows += [("le_s2", SPREAD, 900.0, None, 0, address, "le"), ("le_s8", SPREAD, AMPLITUDE, 9, 20, address, "le")]
         return rows
 
     if grid == "dual":
-        # LE packets on the dual-format tags, then 802.15.4 packets on the same tags
+        # LE packets on the dual-format tags, then 802.15.4 packets on the same tags and on
+        # tags 40 to 47
         rows = []
         for offset in (0, 2.5e3, 13e3, 15e3, 20e3, 25e3):
             rows += [(kind, offset, AMPLITUDE, 9, 20, default, "dual") for kind in ("le_s2", "le_s8")]
             rows += [("le_s2", offset, 1200.0, None, 0, default, "dual"), ("le_s8", offset, 1800.0, None, 0, default, "dual")]
-        rows += [("zigbee", offset, AMPLITUDE, 9, 20, default, "dual") for offset in (0, 40e3, 55e3, 60e3)]
+        for streams in ("dual", "le"):
+            rows += [("zigbee", offset, AMPLITUDE, 9, 20, default, streams) for offset in (0, 40e3, 50e3, 55e3, 60e3)]
+            rows += [("zigbee", offset, AMPLITUDE, None, 0, default, streams) for offset in (50e3, 55e3, 60e3)]
         return rows
 
     le_offsets = [0, 0.5e3, 1e3, 1.5e3, 2e3, 2.5e3, 3e3, 5e3, 10e3, 13e3, 15e3, 20e3, 25e3, 27.5e3, 30e3]
     zigbee_offsets = [0, 20e3, 40e3, 50e3, 55e3, 60e3, 65e3, 70e3]
     clean_offsets = (0, 0.5e3, 1e3, 1.5e3, 2e3, 2.5e3, 3e3, 10e3, 13e3, 15e3, 20e3, 25e3)
     if hypotheses == 8:
-        le_offsets = [0, 1e3, 40e3, 80e3, 87e3, 93e3, 100e3, 110e3, 120e3, 125e3]
+        le_offsets = [0, 1e3, 40e3, 80e3, 87e3, 93e3, 94e3, 95e3, 96e3, 97e3, 100e3, 110e3, 120e3, 125e3]
         zigbee_offsets = []
 
     # specified conditions, then low SNR, then clean signals of several strengths

@@ -276,6 +276,57 @@ def test_between_bins_at_eight_hypotheses():
     assert decoded(receiver) == [(bytes.fromhex("610108CBCCBB"), 0)]
 
 
+
+# The lower head threshold near the peak, the rising head and the 802.15.4 margins (run record
+# 025). The rules of release 1.5 lost the packets of the first four tests.
+
+def test_head_threshold_near_peak_at_zero_offset():
+    # Clipped chips at this carrier phase bring the preamble to M = 116 and this address's head
+    # to 96 to 100, below le_threshold.
+    packet = transmitter.le_coded_packet(bytes.fromhex("F6514F40"), 3, 2, header=0x43, access_address=0x5BABC6D0)
+    receiver = receive(3, [(packet, 401, Impairments(1325, 0, 2.3505, 0.0473))], 401 + packet.duration + 3000,
+                       noise=0, registers={0x018: 0x5BABC6D0})
+    assert decoded(receiver) == [(bytes.fromhex("4304F6514F408E6AE3"), 0)]
+
+
+def test_head_rise_near_range_limit():
+    # At -25 kHz the head of this address is no clearer of pattern 16 than the preamble is, but
+    # its level rises well above the middle of the repeat before.
+    packet = transmitter.le_coded_packet(bytes.fromhex("717A8195"), 10, 2, header=0x8D, access_address=0xCFBEC2F3)
+    receiver = receive(10, [(packet, 405, Impairments(900, -25e3, 6.2549, 0.7927))], 405 + packet.duration + 3000,
+                       noise=0, registers={0x018: 0xCFBEC2F3})
+    assert decoded(receiver) == [(bytes.fromhex("8D04717A819583B180"), 0)]
+
+
+def test_dual_format_le_head_not_taken_by_802154():
+    # An 802.15.4 match of the LE preamble and head would take the stream out of LE_PREAMBLE
+    # twice without the quarter margin over the LE peak.
+    packet = transmitter.le_coded_packet(bytes.fromhex("66C2CEDB"), 4, 8, header=0x14)
+    receiver = receive(4, [(packet, 415, Impairments(1518, 0, 0.2939, 0.3272))], 415 + packet.duration + 3000,
+                       noise=0)
+    assert decoded(receiver) == [(bytes.fromhex("140466C2CEDB9842F9"), 0)]
+
+
+def test_dual_format_802154_preamble_keeps_stream():
+    # The entry level is just above zigbee_threshold at -54 kHz; an LE match during the SFD beats
+    # it, but not the tracked preamble symbols.
+    packet = transmitter.zigbee_packet(bytes.fromhex("490BB5"))
+    receiver = receive(24, [(packet, 400, Impairments(1337, -54346, 5.5242, 0.6758))], 400 + packet.duration + 3000,
+                       noise=0)
+    assert decoded(receiver) == [(bytes.fromhex("05490BB5E69C"), 0)]
+
+
+@pytest.mark.xfail(strict=True, raises=AssertionError,
+                   reason="at H = 8 midway between the bins the head fails both level tests")
+def test_between_bins_near_95_khz_at_eight_hypotheses():
+    # The head at 2193 is 7% above pattern 16 and three levels above aligned: neither clear nor
+    # risen. A known miss.
+    packet = transmitter.le_coded_packet(b"\x50", 10, 2, header=0x2E)
+    receiver = receive(10, [(packet, 401, Impairments(900, 95625, 2.0412, 0.6136))], 401 + packet.duration + 3000,
+                       noise=0, hypotheses=8)
+    assert decoded(receiver) == [(bytes.fromhex("2E01509FF10C"), 0)]
+
+
 # LOOP-BACK
 
 @pytest.mark.parametrize("spreading, tag, frequency", [

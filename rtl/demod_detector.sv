@@ -321,6 +321,9 @@ module demod_detector
   logic locked;
   logic head_hit;
   logic head_level_hit;
+  logic head_rise_hit;
+  logic near_peak;
+  logic zigbee_above_peak;
   logic head_pass;
   logic head_better;
   logic acquire;
@@ -339,6 +342,7 @@ module demod_detector
   assign zigbee_hit = {1'b0, window.magnitude} >= zigbee_threshold;
   assign zero_hit = window_zigbee && window.pattern == 5'd0 && zigbee_hit;
   assign above_peak = level > peak;
+  assign zigbee_above_peak = {1'b0, level} > {1'b0, peak} + {3'd0, peak[7:2]};   // LE peak and a quarter
   assign relock = le.mode == MODE_LE_PREAMBLE && window_le && !window.pattern[0] && above_peak;
   assign preamble_update = le.mode == MODE_LE_PREAMBLE && window_le && !relock;
   assign widen = preamble_update && preamble.widening && !window.pattern[0] && level == peak && preamble.width != 3'd7;
@@ -355,22 +359,33 @@ module demod_detector
   assign sweep = preamble_update && sweep_update[11:6] != 6'd0 && sweep_update[4:2] == 3'd0;
   assign sweep_position = sweep_update[1:0];
 
-  // Midway between the bins at H = 8 the head loses up to 6 dB and is tried at one phase only.
-  if (FREQ_HYPOTHESES == 8) begin : g_head_threshold
-    assign head_threshold = le_threshold - {2'd0, le_threshold[11:2]};
-  end else begin : g_head_threshold
-    assign head_threshold = le_threshold;
+  // A head within a quarter of the peak may fall a quarter short of le_threshold, since at zero
+  // offset the bins tie and clipped chips bring a weak preamble down to le_threshold. Midway
+  // between the bins at H = 8 the head loses up to 6 dB and is tried at one phase only.
+  assign near_peak = {1'b0, level} + {3'd0, preamble.peak[7:2]} >= {1'b0, preamble.peak};
+  assign head_threshold = le_threshold - {2'd0, le_threshold[11:2]};
+  if (FREQ_HYPOTHESES == 8) begin : g_head_hit
+    assign head_hit = {1'b0, window.magnitude} >= head_threshold;
+  end else begin : g_head_hit
+    assign head_hit = le_hit || ({1'b0, window.magnitude} >= head_threshold && near_peak);
   end
-  assign head_hit = {1'b0, window.magnitude} >= head_threshold;
 
   // A tie with the window before is taken only near the peak. A weaker tie is more often the
-  // window 8 symbols early, which some access addresses match almost as well.
+  // window 8 symbols early, which some access addresses match almost as well. A head near the
+  // peak that is not clear of pattern 16 passes where its level rises by five sixteenths, except
+  // at H = 8, where that passes more windows early than heads.
   assign head_level_hit = level > preamble.aligned ||
-                          ({1'b0, level} + {4'd0, preamble.aligned[7:3]} >= {1'b0, preamble.aligned} &&
-                           {1'b0, level} + {3'd0, preamble.peak[7:2]} >= {1'b0, preamble.peak});
+                          ({1'b0, level} + {4'd0, preamble.aligned[7:3]} >= {1'b0, preamble.aligned} && near_peak);
+  if (FREQ_HYPOTHESES == 8) begin : g_head_rise
+    assign head_rise_hit = 1'b0;
+  end else begin : g_head_rise
+    assign head_rise_hit = near_peak && {2'b00, level} >= {2'b00, preamble.aligned} +
+                           {4'd0, preamble.aligned[7:2]} + {6'd0, preamble.aligned[7:4]};
+  end
   // The head candidate is the first window of the sweep that passes the head test, replaced by
   // a later one of a higher level, or of an equal level at the middle.
-  assign head_pass = sweep && window.pattern[0] && window.head_clear && head_hit && head_level_hit;
+  assign head_pass = sweep && window.pattern[0] && head_hit &&
+                     ((window.head_clear && head_level_hit) || head_rise_hit);
   assign head_better = !preamble.candidate_found || level > preamble.candidate_level ||
                        (level == preamble.candidate_level && sweep_position == 2'd1);
   assign entry_hypothesis = (head_pass && head_better) ? window.hypothesis : preamble.candidate_hypothesis;
@@ -434,7 +449,7 @@ module demod_detector
     flag_level <= level;
     flag_enter_preamble <= window_le && le_hit && (le.mode == MODE_SEARCH ||
                            (le.mode == MODE_ZIGBEE_TRACK && zigbee.state == ZIGBEE_PREAMBLE && above_peak));
-    flag_enter_zigbee <= zero_hit && (le.mode == MODE_SEARCH || (le.mode == MODE_LE_PREAMBLE && above_peak));
+    flag_enter_zigbee <= zero_hit && (le.mode == MODE_SEARCH || (le.mode == MODE_LE_PREAMBLE && zigbee_above_peak));
     flag_relock <= relock;
     flag_preamble_update <= preamble_update;
     flag_widen <= widen;
@@ -746,6 +761,9 @@ module demod_detector
             case (current_zigbee.state)
               ZIGBEE_PREAMBLE: begin
                 if (flag_symbol == 4'd0) begin
+                  if (flag_level > current_zigbee.peak) begin
+                    next_zigbee.peak = flag_level;
+                  end
                   next_zigbee.symbol_count = current_zigbee.symbol_count + 9'd1;
                   to_search = flag_preamble_limit;
                 end else if (flag_symbol == 4'd7) begin

@@ -38,7 +38,7 @@ module demod_registers
   localparam logic [9:0] SAMPLE_COUNT_WORD     = 10'h00E;
 
   // RESET VALUES
-  localparam logic [31:0] ID_VALUE = 32'h444D_0005;
+  localparam logic [31:0] ID_VALUE = 32'h444D_0006;
 
   localparam config_t SETTINGS_RESET = '{
     stream_enable:         48'hFFFF_FFFF_FFFF,

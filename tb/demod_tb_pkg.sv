@@ -17,7 +17,7 @@ package demod_tb_pkg;
   localparam logic [11:0] REG_FRAMES           = 12'h034;
   localparam logic [11:0] REG_SAMPLE_COUNT     = 12'h038;
 
-  localparam logic [31:0] ID_VALUE = 32'h444D_0005;
+  localparam logic [31:0] ID_VALUE = 32'h444D_0006;
 
   // AHB TRANSFER TYPES
   localparam logic [1:0] HTRANS_IDLE   = 2'b00;

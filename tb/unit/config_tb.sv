@@ -21,7 +21,7 @@ module config_tb;
   localparam logic [11:0] SAMPLE_COUNT     = 12'h038;
 
   localparam logic [31:0] RESET_VALUE [REGISTER_COUNT] = '{
-    32'h444D_0005, 32'hFFFF_FFFF, 32'h0000_FFFF, 32'h0070_0070, 32'h0000_0011,
+    32'h444D_0006, 32'hFFFF_FFFF, 32'h0000_FFFF, 32'h0070_0070, 32'h0000_0011,
     32'h000C_4723, 32'h8E89_BED6, 32'h0055_5555, 32'h0, 32'h0,
     32'h0, 32'h0, 32'h0, 32'h0, 32'h0
   };
