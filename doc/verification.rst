@@ -57,12 +57,12 @@ Runs
      - le_strong
      - one transfer a cycle
      - always high
-     - Strong LE Coded packets without noise (amplitudes 1,200 to 1,800) on 15 LE streams. Six are empty S=8 PDUs and nine are S=2 PDUs, and five each lie at 0 Hz, near +13 kHz and near -13 kHz. The chips clip, so the preamble peak is flat over several phases. The 0 Hz packets need the access-address head taken at the middle of the flat top where the sweep ties, with tracking starting 4 samples after it. The packets near 13 kHz need a head that ties with the window before it to be taken near the peak. Thirteen more clean packets on other LE streams lie 0.5 to 2 kHz from zero offset, seven empty S=8 and six S=2 PDUs, and need the access-address span's decisions. Seven more need the check sweep or the still NCO: a 4-byte S=2 packet at -2.6 kHz on tag 20, and six packets 13.6 to 19.9 kHz off on the dual-format tags 4, 9, 19, 24, 34 and 39. All 35 frames must match the model beat for beat, with status 0.
+     - Strong LE Coded packets without noise (amplitudes 1,200 to 1,800) on 15 LE streams. Six are empty S=8 PDUs and nine are S=2 PDUs, and five each lie at 0 Hz, near +13 kHz and near -13 kHz. The chips clip, so the preamble peak is flat over several phases. The 0 Hz packets need the access-address head taken at the middle of the flat top where the sweep ties, with tracking starting 4 samples after it. The packets near 13 kHz need a head that ties with the window before it to be taken near the peak. Thirteen more clean packets on other LE streams lie 0.5 to 2 kHz from zero offset, seven empty S=8 and six S=2 PDUs, and need the access-address span's decisions. Seven more need the check sweep or the still NCO: a 4-byte S=2 packet at -2.6 kHz on tag 20, and six packets 13.6 to 19.9 kHz off on the dual-format tags 4, 9, 19, 24, 34 and 39. Two more sit on the free dual-format tags: an S=8 packet at 0 Hz on tag 14, which needs the 802.15.4 margin over the LE peak, and an 802.15.4 packet at -54 kHz on tag 29, which needs ``peak`` to follow the preamble symbols. All 37 frames must match the model beat for beat, with status 0.
    * - ``le_addresses``
      - le_addresses
      - one transfer a cycle
      - always high
-     - ``ACCESS_ADDRESS`` 0x4DA4_F9F0, 0x1A69_16C1 and 0x38D0_48EB in turn, legal LE Coded addresses whose bits 3:0 are 0000, 0001 and 1011, each with eight clean S=2 packets within +/- 18 kHz; pattern 17 of these addresses wins on windows before the head, and each packet needs the access-address span to find the head end. Then 0x2240_CC4B, 0x4510_BDF0 and 0xF58F_A9C1 (bits 3:0 = 1011, 0000, 0001) with 8, 3 and 6 clean S=2 packets 1.1 to 2.6 kHz from zero offset, which need the check sweep. The case writes the next address while no sample is offered. All 41 frames must match the model beat for beat.
+     - ``ACCESS_ADDRESS`` 0x4DA4_F9F0, 0x1A69_16C1 and 0x38D0_48EB in turn, legal LE Coded addresses whose bits 3:0 are 0000, 0001 and 1011, each with eight clean S=2 packets within +/- 18 kHz; pattern 17 of these addresses wins on windows before the head, and each packet needs the access-address span to find the head end. Then 0x2240_CC4B, 0x4510_BDF0 and 0xF58F_A9C1 (bits 3:0 = 1011, 0000, 0001) with 8, 3 and 6 clean S=2 packets 1.1 to 2.6 kHz from zero offset, which need the check sweep. Last come 0x5BAB_C6D0 with six clean S=2 packets within 204 Hz of zero offset, which need the lower head threshold near the peak, and 0xCFBE_C2F3 with eight at +/- 25 kHz, which need the rising head. The case writes the next address while no sample is offered. All 55 frames must match the model beat for beat.
    * - ``zigbee``
      - zigbee
      - one transfer a cycle
@@ -101,7 +101,7 @@ Runs
 
 The IDs in the last column are the findings of the design review (Design review). The bench has twelve runs, the most the sign-off allows, and every run expects ``ID`` to read 0x444D_0006. One transfer a cycle is allowed by the port, because each stream still returns only every 48 transfers. The streams that a case leaves inactive carry the case's noise. The run's name selects its case and its timing. ``+case``, ``+case_dir`` (a case kept elsewhere), ``+transfers`` (a prefix of the case), ``+seed`` (the random timing), ``+fabric_period_ns`` (the fabric clock), ``+release`` (the transfer count at which ``backpressure`` releases ``frame_tready``) and ``+failures`` override the defaults. A run stops at its first failure unless ``+failures`` allows more, which keeps failing runs short.
 
-Every microsecond of air time is 768 transfers, and an LE Coded header arrives about 380 us into a packet, so the cases are long and the runs are dominated by the design's own evaluation. Every run takes its whole case. Together the twelve runs took 213 s of processor time in ``make bench`` on this release's sources (run record 024), well over the 40 s that the sign-off tool suggests, because an LE Coded frame alone lasts at least 350,000 cycles and the RTL simulates at about 30,000 cycles a second.
+Every microsecond of air time is 768 transfers, and an LE Coded header arrives about 380 us into a packet, so the cases are long and the runs are dominated by the design's own evaluation. Every run takes its whole case. Together the twelve runs took 227 s of processor time in ``make bench`` on this release's sources (run record 025), well over the 40 s that the sign-off tool suggests, because an LE Coded frame alone lasts at least 350,000 cycles and the RTL simulates at about 30,000 cycles a second.
 
 Checks on every run
 -------------------
@@ -223,14 +223,32 @@ The release 1.4 model fails all four. The release 1.4 RTL (commit e9b83e5, with 
 
 Run to the end with ``+failures=1000`` (the sign-off's compiled bench of that RTL, run by hand), ``le_strong`` gave no beat on any of the seven tags of the new packets (4, 9, 19, 20, 24, 34 and 39, each ``ended after 0 of 3`` or ``4 beats``) and header timestamps one stream sample apart on nine older packets. ``le_addresses`` stopped short on the twelve tags that carry the 17 new packets (``ended after`` the beats of the earlier phases), with header timestamps one stream sample apart on ten frames of the older packets.
 
+Head threshold near the peak, rising head and 802.15.4 margins
+---------------------------------------------------------------
+
+The head threshold is lower by a quarter where the head is within a quarter of the peak, a head that is not clear of pattern 16 passes where its level rises by five sixteenths over ``aligned`` (H = 2 and 4), an 802.15.4 match takes a dual-format stream out of ``LE_PREAMBLE`` only a quarter above the LE peak, and in ``ZIGBEE_TRACK`` each preamble symbol raises ``peak`` (Dittany-DEMOD specification, ``LE_PREAMBLE`` and ``ZIGBEE_TRACK``). The rules are checked on whole packets by ``le_strong`` (tags 14 and 29) and ``le_addresses`` (the phases of 0x5BABC6D0 and 0xCFBEC2F3), and on every packet of the other cases. Each of these 16 packets was drawn at random, or is an example below, and was kept where the release 1.5 model lost it in its case: that model decodes 35 of 37 frames of ``le_strong`` and 41 of 55 of ``le_addresses``, missing exactly the 16 new ones. Four tests of the model check the examples on single packets, each clean and followed by 3,000 zero samples:
+
+- ``test_head_threshold_near_peak_at_zero_offset``: ``ACCESS_ADDRESS`` = 0x5BABC6D0, tag 3, S=2, header 0x43, payload F6 51 4F 40, amplitude 1325, 0 Hz, phase 2.3505 rad, start 401, timing 0.0473. The head reaches M = 96 to 100 against a preamble peak of 116; the frame carries 43 04 F6 51 4F 40 8E 6A E3.
+- ``test_head_rise_near_range_limit``: ``ACCESS_ADDRESS`` = 0xCFBEC2F3, tag 10, S=2, header 0x8D, payload 71 7A 81 95, amplitude 900, -25 kHz, phase 6.2549 rad, start 405, timing 0.7927. The head window 3 samples after the head's end gives M = 135 against pattern 16's 124, level 33 against ``aligned`` 25; the frame carries 8D 04 71 7A 81 95 83 B1 80.
+- ``test_dual_format_le_head_not_taken_by_802154``: tag 4, S=8, header 0x14, payload 66 C2 CE DB, amplitude 1518, 0 Hz, phase 0.2939 rad, start 415, timing 0.3272. Without the margin an 802.15.4 match of level 29 takes the stream at peak 28, and one of 34 inside the head at peak 31; the frame carries 14 04 66 C2 CE DB 98 42 F9. The same packet is on tag 14 of ``le_strong``.
+- ``test_dual_format_802154_preamble_keeps_stream``: tag 24, 802.15.4 payload 49 0B B5, amplitude 1337, -54,346 Hz, phase 5.5242 rad, start 400, timing 0.6758. The entry level is 28 and the preamble symbols 31 to 54, and an LE match of level 34 comes during the SFD; the frame carries 05 49 0B B5 E6 9C. The same packet is on tag 29 of ``le_strong``.
+
+The release 1.5 model fails all four. The release 1.5 RTL (commit 0b4b022 with its testbench, compiled as the sign-off compiles the bench and run by hand with this release's ``le_strong``, ``le_addresses`` and ``aligned``) failed all three runs. Run to the end with ``+failures=1000``, ``le_strong`` gave no beat on tags 14 and 29 only::
+
+    BENCH FAIL epoch 0 tid 14 ended after 0 of 4 beats, next expected 0e 1 0 00 000e001c0004b8de
+    BENCH FAIL epoch 0 tid 29 ended after 0 of 3 beats, next expected 1d 1 0 00 0016011c00022c9d
+
+``le_addresses`` stopped short on exactly the twelve tags that carry the 14 new packets (for example ``tid 10 ended after 0 of 4 beats``), and ``aligned`` failed on its one changed header, that of tag 39, one stream sample later with the new rules (``beat 0 is 27 1 0 00 00270220000488f7, expected 27 1 0 00 0027021b00048927``). The frames of ``aligned`` are the same under both rules.
+
 Known misses of the LE acquisition
 ----------------------------------
 
 Each test below is a strict expected failure: it passes only while the model loses the packet with an ``AssertionError``, and it fails the self-test once the rules decode the packet, so it must then become a plain test.
 
 - ``test_access_head_threshold_at_eight_hypotheses``: H = 8, tag 10, S=2, payload 79, amplitude 900, +93 kHz, phase 2.3245 rad, start 404, timing 0.6039. Its head is not clear of pattern 16 by an eighth. The frame should carry 02 01 79 A2 72 BD.
+- ``test_between_bins_near_95_khz_at_eight_hypotheses``: H = 8, tag 10, S=2, header 0x2E, payload 50, amplitude 900, +95,625 Hz, phase 2.0412 rad, start 401, timing 0.6136. The best window of the head's sweep is 7% above pattern 16 and three levels above ``aligned`` (M = 132 against 125, level 33 against 30), so it is neither clear nor risen, and the rise is not used at H = 8. The frame should carry 2E 01 50 9F F1 0C.
 
-All cases run at H = 2, so the testbench cannot reach it. ``le_coding``'s weak packet on tag 18 is no longer decoded either; the case expects no beat for it (Mutants).
+All cases run at H = 2, so the testbench cannot reach them. ``le_coding``'s weak packet on tag 18 is no longer decoded either; the case expects no beat for it (Mutants).
 
 Backpressure
 ------------

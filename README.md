@@ -17,6 +17,8 @@ The picture is the routed layout of run 024, release 1.5 (signal and clock wires
 | 1.1 | f28a914 | 32d3416 / 0c7492c | 1.0 with decaps, spare cells and ECO route | run 013: SIGNOFF PASS, 29 passed, own checks 11 of 11 | SIGNOFF PASS, 29 passed, record 16 of 16 |
 | 1.0 | 627213a | 02bbdae / 0c7492c | none | run 011: SIGNOFF PASS, 29 passed, own checks 11 of 11 | SIGNOFF PASS, 29 passed, record 16 of 16 |
 
+Main after release 1.5 holds the acquisition mend of run record 025 (specification, `LE_PREAMBLE`, `ZIGBEE_TRACK`): the head threshold is lower by a quarter near the peak, a head that is not clear of pattern 16 passes where its level rises by five sixteenths, an 802.15.4 match takes `LE_PREAMBLE` only a quarter above the LE peak, and the 802.15.4 preamble symbols raise `peak`; `ID` reads 0x444D_0006. Its RTL (commit 6026225) has not finished a layout yet (run 025), so the last finished layout, and the figures of the Targets table outside the decode rates, are those of release 1.5 (run 024, RTL of 3906061).
+
 Release 1.5 tests the LE head over a check sweep of four windows around the middle of the flat top, requires it to be clear of pattern 16 by an eighth, and keeps a dual-format stream's NCO still during its first 802.15.4 symbol (specification, `LE_PREAMBLE`, Winner, `ZIGBEE_TRACK`; run record 024); `ID` reads 0x444D_0005. Its RTL is that of commit 3906061, laid out in run 024; later commits up to the release change documents, a comment of the model tests, the shift SDC's notes and the crossing list only, and commits after 0f2c254 change documents only.
 
 Release 1.4 opens block 1 of `LE_TRACK` with the access-address span (specification, `LE_TRACK`; run record 023), which mends LE losses near zero offset and with other access addresses; `ID` reads 0x444D_0004. Its RTL is that of commit 6304fbb, laid out again in run 023; later commits up to the release change tests, cases, documents and the shift SDC and crossing list only, and commits after 9a0e600 change documents only. Release 1.3 changed the LE acquisition (specification, `LE_PREAMBLE` and Entering `LE_TRACK`; run record 021) and carried release 1.2's interrupt-cause rule in the RTL (`ID` 0x444D_0003). The scripts, patches and sign-off configuration of release 1.2's metal-only revision (`eco/`, `signoff/demod_r12.toml`, `designs/demod_r12.json`, `scripts/check_views_equal.py`, `scripts/layer_diff.py`, `scripts/wire_diff.py`) stay in the tree as its record, outside the build and CI, and run at commit b098068.
@@ -33,7 +35,7 @@ Figures are those of run 024 (release 1.5: `make signoff NUM_CORES=14 SIGNOFF_AR
 | Bench | all pass | 16 of 16 items, twelve runs |
 | Mutants | 85% of 30, 70% of 20 | 30 of 30 and 20 of 20 |
 | Coverage | 90% of lines and branches | 99.6% of lines, 98.4% of branches |
-| Decode rates at H = 2 | specification, Usable offset range | release 1.5's rules: LE S=2 at least 99.5% and S=8 100% within +/- 25 kHz at 9 dB; clean packets 100% at 0, 2.5 to 25 kHz and 98.5% to 100% at 0.5 to 2 kHz; sixteen legal addresses at fixed offsets 60% to 100%, four rows below 98%; dual-format tags 99.5% to 100% at 2.5 to 25 kHz and 96.5% to 99% at 0 Hz (run record 024, reference model) |
+| Decode rates at H = 2 | specification, Usable offset range | the RTL's rules (run record 025, reference model): LE S=2 at least 99.5% and S=8 100% within +/- 25 kHz at 9 dB; clean packets 100% at 0, 2.5 to 25 kHz and 98.5% to 100% at 0.5 to 2 kHz; sixteen legal addresses 100% of clean packets at 0 Hz, at fixed offsets 68.5% to 100% with six rows below 98% (two addresses at 25 kHz); dual-format tags 99.5% to 100% at 0 to 25 kHz; 802.15.4 at 60 kHz 94% on dual-format tags and 97.5% to 99% on tags 40 to 47 |
 | Size | about 50,000 cells | 78,164 after synthesis at H = 2, 86,724 placed |
 | Core clock at SS, 5% OCV, 30 ps | 1.0 GHz | setup +28.0 ps (func), +4.61 ns (shift) |
 | Fabric clock, 75 ps | 400 MHz | met |
@@ -62,8 +64,8 @@ None of these is a sign-off check.
 
 - `FREQ_HYPOTHESES` is 2, so acquisition falls short of both standards (run 001; specification, Block sums and hypotheses).
 - The synthesized size is well above the planned 50,000 cells (run 024).
-- The bench takes about 215 s of simulation for its twelve runs against the suggested 40 s (run record 024).
-- LE acquisition still loses packets with some legal access addresses: 0xCFBEC2F3 decodes 60% of clean S=2 packets at 25 kHz, where its head matches pattern 16 to within a level, and 0x2240CC4B 95.5% there; at 0 Hz eight of sixteen addresses decode 97% to 99.5% of clean packets (0x2240CC4B 97%, 0xC6CB299A 97.5%), below the 100% of the default address. On the dual-format tags LE packets at 0 Hz decode 96.5% to 99% (98.5% to 99.5% before release 1.5), where an 802.15.4 match of the LE signal can take the stream out of `LE_PREAMBLE`, and 802.15.4 packets 97% at 55 kHz and 94% at 60 kHz at 9 dB, below the 99% that tags 40 to 47 reach (run record 024). At H = 8 the head is found in 97.5% of packets at 93 kHz, and ``test_access_head_threshold_at_eight_hypotheses`` (93 kHz) is a strict expected failure of the model tests (verification note, Known misses of the LE acquisition). The product runs at H = 2.
+- The bench takes about 227 s of simulation for its twelve runs against the suggested 40 s (run record 025).
+- LE acquisition still loses packets with two legal access addresses near the range limit: 0xCFBEC2F3 decodes 75.5% of clean S=2 packets at +/- 25 kHz (68.5% of S=8 at 9 dB, 96% of clean packets at 20 kHz), where its head is no clearer of pattern 16 than the preamble is, and 0x4510BDF0 96.5% of S=2 and 97% of S=8 at 9 dB at +25 kHz, where the head test fires one or two repeats early and the access-address span then fails. 802.15.4 packets 60 kHz off decode 94% on the dual-format tags and 97.5% to 99% on tags 40 to 47 at 9 dB, below the 99% of the specification's table in some draws. At H = 8 midway between the bins (93 to 97 kHz) the head is found in 91% to 99% of packets, and two strict expected failures of the model tests stand for it (verification note, Known misses of the LE acquisition). At exactly 0 Hz and a carrier phase of exactly 135 or 225 degrees every phase of the LE window holds the same clipped chips, and the packet of ``test_head_threshold_near_peak_at_zero_offset`` is lost there (run record 025). The product runs at H = 2.
 - Dynamic drop is not judged (integration note, Decoupling).
 - The SRAMs have typical views only, so their timing, power and IR drop are estimates (integration note, SRAM views).
 - The shift-mode SDC and the sign-off's crossing list name the flops at the ends of the scan chains, which the scan stitch orders by placement. Each new layout must set them again: run 021 failed crossings and shift-mode output hold until they were set (run record 021), and runs 023 and 024 read their ends from the stitched database before their sign-off (run records 023 and 024).
