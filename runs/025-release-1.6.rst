@@ -109,4 +109,4 @@ What is open
 - 0x4510BDF0 at +25 kHz and 9 dB: 96.5% of S=2 and 97% of S=8 (96% and 96.5% with release 1.5's rules). In all 11 losses of a draw of 200 at +25 kHz the head test fired one or two repeats early and the access-address span did not recover the packet; the cause in the span was not traced further. At -25 kHz none was lost.
 - 802.15.4 at 60 kHz: 94% at 9 dB (93.5% clean) on the dual-format tags, and 97.5% to 99% (95% clean) on tags 40 to 47, depending on the draw. In the one loss traced on tag 44 the stream entered ``ZIGBEE_TRACK`` on the bin of the other sign, its frequency steps went the wrong way, and the SFD was missed.
 - H = 8 between the bins: 91% to 99% at 93 to 97 kHz, and ``test_between_bins_near_95_khz_at_eight_hypotheses`` and ``test_access_head_threshold_at_eight_hypotheses`` are strict expected failures.
-- The packet of ``test_head_threshold_near_peak_at_zero_offset`` is lost at exactly 0 Hz with a carrier phase of exactly 135 or 225 degrees (2.356 and 3.927 rad), as with release 1.5's rules, the two losses of 48 phases tried. Every phase of the LE window then holds the same clipped chips, the flat top is wider than the eight updates that the width counts, and the sweep of the repeat before the head takes a window 9 symbols early, outside the reach of the span. The address grid's random carrier phases decode 100% at 0 Hz.
+- The packet of ``test_head_threshold_near_peak_at_zero_offset`` is lost at exactly 0 Hz with a carrier phase of exactly 135 or 225 degrees (2.356 and 3.927 rad), as with release 1.5's rules, the two losses of 48 phases tried. Every phase of the LE window then holds the same clipped chips, so the four updates of a symbol tie, and the sweep of the repeat before the head takes a window ending 9 symbols before the head's end (M = 89 against pattern 16's 77), outside the reach of the span. The address grid's random carrier phases decode 100% at 0 Hz.
