@@ -65,7 +65,7 @@ None of these is a sign-off check.
 - `FREQ_HYPOTHESES` is 2, so acquisition falls short of both standards (run 001; specification, Block sums and hypotheses).
 - The synthesized size is well above the planned 50,000 cells (run 024).
 - The bench takes about 227 s of simulation for its twelve runs against the suggested 40 s (run record 025).
-- LE acquisition still loses packets with two legal access addresses near the range limit: 0xCFBEC2F3 decodes 75.5% of clean S=2 packets at +/- 25 kHz (68.5% of S=8 at 9 dB, 96% of clean packets at 20 kHz), where its head is no clearer of pattern 16 than the preamble is, and 0x4510BDF0 96.5% of S=2 and 97% of S=8 at 9 dB at +25 kHz, where the head test fires one or two repeats early and the access-address span then fails. 802.15.4 packets 60 kHz off decode 94% on the dual-format tags and 97.5% to 99% on tags 40 to 47 at 9 dB, below the 99% of the specification's table in some draws. At H = 8 midway between the bins (93 to 97 kHz) the head is found in 91% to 99% of packets, and two strict expected failures of the model tests stand for it (verification note, Known misses of the LE acquisition). At exactly 0 Hz and a carrier phase of exactly 135 or 225 degrees every phase of the LE window holds the same clipped chips, and the packet of ``test_head_threshold_near_peak_at_zero_offset`` is lost there (run record 025). The product runs at H = 2.
+- LE acquisition still loses packets with two legal access addresses near the range limit: 0xCFBEC2F3 decodes 75.5% of clean S=2 packets at +/- 25 kHz (68.5% of S=8 at 9 dB, 96% of clean packets at 20 kHz), where its head is no clearer of pattern 16 than the preamble is, and 0x4510BDF0 96.5% of S=2 and 97% of S=8 at 9 dB at +25 kHz, where the head test fires one or two repeats early and the access-address span then fails. 802.15.4 packets 60 kHz off decode 94% on the dual-format tags and 97.5% to 99% on tags 40 to 47 at 9 dB, below the 99% of the specification's table in some draws. At H = 8 the head is found in 91% to 99% of packets midway between the bins (93 to 97 kHz) and in 84% to 88% at 120 kHz, against the +/- 125 kHz of the acquisition range, and two strict expected failures of the model tests stand for it (verification note, Known misses of the LE acquisition). At exactly 0 Hz and a carrier phase of exactly 135 or 225 degrees every phase of the LE window holds the same clipped chips, and the packet of ``test_head_threshold_near_peak_at_zero_offset`` is lost there (run record 025). The product runs at H = 2.
 - Dynamic drop is not judged (integration note, Decoupling).
 - The SRAMs have typical views only, so their timing, power and IR drop are estimates (integration note, SRAM views).
 - The shift-mode SDC and the sign-off's crossing list name the flops at the ends of the scan chains, which the scan stitch orders by placement. Each new layout must set them again: run 021 failed crossings and shift-mode output hold until they were set (run record 021), and runs 023 and 024 read their ends from the stitched database before their sign-off (run records 023 and 024).
