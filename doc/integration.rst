@@ -232,7 +232,7 @@ Each domain has one synchronous, active-low reset, and either may be asserted al
 Scan
 ----
 
-The block has ten scan chains from ``scan_in[k]`` to ``scan_out[k]``, all shifted by the one ``scan_en``. They are stitched after placement in placement order, and hold 1,633 to 1,634 flops each, 16,336 in all (run 024). Four of them change clock domain once and carry a lockup latch at the change. Chain 4 starts on a ``fabric_clk`` flop (``u_config.u_ahb_slave.register_address[5]``), and chains 2, 3 and 5 end on one (``u_config.u_status_crossing.snapshot[59]``, ``u_config.u_ahb_slave.ahb_hrdata[2]`` and ``u_config.u_config_crossing.held_settings[53]``); the shift-mode constraints time ``scan_in[4]``, ``scan_out[2]``, ``scan_out[3]`` and ``scan_out[5]`` on ``fabric_clk`` and the other scan ports on ``core_clk``. The chain ends follow the placement, so a new layout can move them; the shift-mode constraints and the crossing list then name the new ends.
+The block has ten scan chains from ``scan_in[k]`` to ``scan_out[k]``, all shifted by the one ``scan_en``. They are stitched after placement in placement order, and hold 1,633 to 1,634 flops each, 16,336 in all (run 025). Four of them change clock domain once and carry a lockup latch at the change. Chain 4 starts on a ``fabric_clk`` flop (``u_config.u_ahb_slave.register_address[5]``), and chains 2, 3 and 5 end on one (``u_config.u_config_crossing.held_settings[72]``, ``u_config.u_registers.previous_frames[9]`` and ``u_config.u_config_crossing.held_settings[51]``); the shift-mode constraints time ``scan_in[4]``, ``scan_out[2]``, ``scan_out[3]`` and ``scan_out[5]`` on ``fabric_clk`` and the other scan ports on ``core_clk``. The chain ends follow the placement, so a new layout can move them; the shift-mode constraints and the crossing list then name the new ends.
 
 - Shift runs at 100 MHz with ``core_clk`` and ``fabric_clk`` in phase. The clock gates are open while ``scan_en`` is high.
 - The ASAP7 scan flop has only a QN output, so every flop inverts the data that passes it. The pattern generator must take the inversion of each chain from the stitched netlist.

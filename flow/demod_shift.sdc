@@ -46,9 +46,9 @@ set_false_path -hold -from [get_clocks core_clk] -to [get_pins {u_config.u_statu
 set core_inputs [get_ports {core_rst_n sample_tvalid sample_tdata[*] frame_tready scan_in[0] scan_in[1] scan_in[2] scan_in[3] scan_in[5] scan_in[6] scan_in[7] scan_in[8] scan_in[9]}]
 # Each scan output takes the clock of the flop at the end of its chain:
 # chains 2, 3 and 5 end on fabric_clk flops
-# (u_config.u_status_crossing.snapshot[59],
-# u_config.u_ahb_slave.ahb_hrdata[2] and
-# u_config.u_config_crossing.held_settings[53]), the other seven on core_clk
+# (u_config.u_config_crossing.held_settings[72],
+# u_config.u_registers.previous_frames[9] and
+# u_config.u_config_crossing.held_settings[51]), the other seven on core_clk
 # flops. The chain ends and starts are those of the stitched database.
 set core_outputs [get_ports {sample_tready frame_tvalid frame_tlast frame_tdata[*] frame_tkeep[*] frame_tid[*] frame_tuser[*] scan_out[0] scan_out[1] scan_out[4] scan_out[6] scan_out[7] scan_out[8] scan_out[9]}]
 set fabric_inputs [get_ports {fabric_rst_n ahb_hsel ahb_hwrite ahb_hready ahb_haddr[*] ahb_htrans[*] ahb_hsize[*] ahb_hwdata[*] scan_in[4]}]

@@ -89,6 +89,6 @@ reason = "held counter snapshot, taken by the fabric only on a load that follows
 
 [[crossing]]
 scheme = "other"
-from = ["u_config.u_config_crossing.held_settings", "u_config.u_status_crossing.snapshot[59]", "u_config.u_ahb_slave.ahb_hrdata[2]"]
+from = ["u_config.u_config_crossing.held_settings", "u_config.u_registers.previous_frames[9]"]
 to = ["scan_out"]
 reason = "fabric flops at the end of a scan chain drive scan_out, which the functional constraints time on core_clk; scan_out is read only in shift mode, where both clocks run in phase"
