@@ -628,6 +628,31 @@ The whole sign-off of run 024 (run record 024), ``make signoff NUM_CORES=14 SIGN
 
 ``signoff run signoff/demod.toml --release -j 14 -D build=build/demod`` at commit 0f2c254 on the same database ran every check again and gave SIGNOFF PASS demod, 29 passed, record 16 of 16, with 30 of 30 mutants over all modules caught (one more proved equivalent), 20 of 20 in control logic, and the same bench, coverage and gate-level results.
 
+Release 1.6
+-----------
+
+The whole sign-off of run 025 (run record 025), ``make signoff NUM_CORES=14 SIGNOFF_ARGS=--record`` at commit 0e8dd7b, gave SIGNOFF PASS with these function checks:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check
+     - Result
+   * - Design
+     - 14 of 14 items passed
+   * - Bench
+     - 16 of 16 items passed, 12 of 12 runs BENCH PASS, 768 MS/s, 245 s for the runs
+   * - Coverage
+     - 99.37% of lines (2,038 of 2,051), 98.25% of branches (785 of 799)
+   * - Mutants over all modules
+     - 30 of 30 caught, 1 more proved equivalent
+   * - Mutants in control logic
+     - 20 of 20 caught
+   * - Gate-level simulation
+     - 24 of 24 items passed
+   * - RTL match and equivalence
+     - pass
+
 What is not checked
 -------------------
 

@@ -100,7 +100,84 @@ At H = 8 (``--hypotheses 8``) the figures are those of release 1.5 in every row,
 Layout
 ------
 
-A clean clone of 6026225 beside the locked copy, ``make signoff NUM_CORES=14`` from an empty build, started at 15:47 UTC.
+A clean clone of 6026225 beside the locked copy, ``make signoff NUM_CORES=14`` from an empty build (times UTC, started 15:47).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Stage
+     - Ended
+   * - Synthesis (78,323 cells in Yosys' count, 78,313 in the sign-off's)
+     - 15:53:53
+   * - Floorplan, scan swap, supply grid
+     - 15:55:30
+   * - Global placement, scan stitch (10 chains of 16,336 flops, 4 lockup latches), detailed placement with 32 spare clusters of 27 cells
+     - 16:07:51
+   * - Clock tree (``Mirrored 30450 instances``; setup +14.6 ps, hold +1.8 ps after its repair)
+     - 16:11:19
+   * - Global route with 18,811 decaps (150 pF) and 1,639 hold buffers (setup -3.6 ps on a clock-gate check in the output FIFO, hold +4.5 ps after its repair)
+     - 16:27:09
+   * - Detailed route: 7 passes (21,974, 2,175, 1,157, 39, 1, 1, 0 markers), 1 h 26 min, 38.7 GB at most
+     - 17:53:54
+   * - ECO (342 cells given their RVT twin for hold, none left under 8 ps; setup +16.8 ps, hold +7.7 ps, nothing missed, so no repair and no second route), finish, GDS, views
+     - 17:59:47
+
+The scan chain ends were read from the stitched database (``4_scan.odb``) while the flow went on, with ``scripts/scan_chain_list.tcl``: chains 2, 3 and 5 end on ``fabric_clk`` flops (``u_config_crossing.held_settings[72]``, ``u_registers.previous_frames[9]``, ``u_config_crossing.held_settings[51]``) and chain 4 starts on ``register_address[5]``. The chains and their domains are those of run 024, so the shift SDC's port lists stay; commit 55b0527 sets its notes, the crossing list and the integration note to the new flops, and was pulled into the clone before the views were written. The run's own sign-off step was stopped as it began, and ``make signoff NUM_CORES=14 SIGNOFF_ARGS=--record`` at 0e8dd7b in the same clone (18:07 to 18:53) rebuilt nothing of the flow and gave::
+
+    signoff: SIGNOFF PASS demod: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+    signoff: scan_shift passed (345 s): scan_shift: PASS 10 chains, 1633..1634 flops, 3484 shift cycles (344 s)
+    signoff: four_state passed (68 s): four_state: PASS no judged output unknown after reset; 615 core and 246 fabric edges, sample_tready rose 130 cycles after the core reset release (67 s)
+    signoff: context_loop passed (83 s): context_loop: PASS context loop at most 23 cycles (bound 47) over 480 accepted samples (83 s)
+    signoff: m7_tracks passed (7 s): m7_tracks: PASS 0 shapes on 1196 reserved tracks
+    signoff: slvt_share passed (8 s): slvt_share: PASS 3.82% of 86844 logic cells are SLVT (limit 25%)
+    signoff: port_skew passed (53 s): port_skew: PASS skew in ps sample 17.7, frame 18.5, ahb 6.7, each register within its limit of the mean (slow corner)
+    signoff: port_skew_fast passed (51 s): port_skew: PASS skew in ps sample 13.1, frame 14.7, ahb 5.2, each register within its limit of the mean (fast corner)
+    signoff: chain_balance passed (7 s): SCAN CHECK PASSED
+    signoff: utilization passed (10 s): FLOORPLAN CHECK PASSED
+    signoff: views_lef passed (4 s): LEF CHECK PASSED
+    signoff: views_liberty passed (148 s): LIBERTY CHECK PASSED at corner ff
+    signoff: 0 own checks failed outside signoff/pending
+
+The bench passed twelve runs (16 of 16 items, 245 s for the runs), gate-level simulation 24 of 24 items, and the RTL match and equivalence passed. Coverage was 99.37% of lines (2,038 of 2,051) and 98.25% of branches (785 of 799). Mutants: 30 of 30 over all modules (one more proved equivalent) and 20 of 20 in control logic.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Release 1.5 (run 024)
+     - Release 1.6 (run 025)
+   * - Setup at SS / TT / FF
+     - +28.0 / +157.9 / +222.4 ps
+     - +16.8 / +150.9 / +196.5 ps
+   * - Hold at SS / TT / FF
+     - +19.4 / +13.0 / +7.2 ps
+     - +23.8 / +13.7 / +7.7 ps
+   * - Setup in shift mode at SS
+     - +4.61 ns
+     - +4.62 ns
+   * - Static drop on VDD / VSS
+     - 1.14% / 1.09%
+     - 1.14% / 1.09%
+   * - Power at the workload
+     - 112.9 mW
+     - 113.0 mW
+   * - Cells after synthesis / placed
+     - 78,164 / 86,724
+     - 78,313 / 86,844
+   * - SLVT share
+     - 3.38%
+     - 3.82%
+   * - Wire / vias
+     - 459,358 um / 841,032
+     - 462,188 um / 842,088
+   * - Decaps
+     - 18,394
+     - 18,811
+   * - Router time and markers
+     - 1 h 25 min, 0
+     - 1 h 26 min, 0
+
+The SRAM views are typical only, so the timing through them, power and drop are estimates. The pictures in ``doc/`` come from ``make pictures`` on this database. ``.ci/run`` from a clean clone of f0009f4 (the RTL of 6026225 and documents) with an empty HOME ran beside the placement and passed 10 of 10 steps in 12 min.
 
 What is open
 ------------

@@ -23,3 +23,4 @@ run,commit,H,stage reached,cells,cell area um2,utilization pct,WNS ps,TNS ps,hol
 022,3d728f5 reference model (no RTL or layout change),2,"decode rates of release 1.3's rules near zero offset, over sixteen legal access addresses and at H = 8",,,,,,,,,,022-acquisition-losses.rst
 023,"6304fbb RTL and flow, df446a9 shift SDC and crossing list (make signoff in a clean clone beside the locked copy, its sign-off replaced by make signoff --record at 95f0071)",2,"GDS and whole sign-off (SIGNOFF PASS demod, 28 passed with --record, 11 of 11 own checks); route 1 h 04 min to 0 markers",86766,13575 (sign-off figure cell_area),50,19.6,0,+5.8 (FF),0,0,6.04,023-release-1.4.rst
 024,"3906061 RTL and flow, d0bd61a shift SDC notes and crossing list (make signoff in a clean clone beside the locked copy, its sign-off replaced by make signoff --record at 0429176)",2,"GDS and whole sign-off (SIGNOFF PASS demod, 28 passed with --record, 11 of 11 own checks); route 1 h 25 min to 0 markers",86724,13575 (sign-off figure cell_area),50,28.0,0,+7.2 (FF),0,0,3.38,024-release-1.5.rst
+025,"6026225 RTL and flow, 55b0527 shift SDC notes and crossing list (make signoff in a clean clone beside the locked copy, its sign-off replaced by make signoff --record at 0e8dd7b)",2,"GDS and whole sign-off (SIGNOFF PASS demod, 28 passed with --record, 11 of 11 own checks); route 1 h 26 min to 0 markers",86844,13592 (sign-off figure cell_area),50,16.8,0,+7.7 (FF),0,0,3.82,025-release-1.6.rst

@@ -2,14 +2,15 @@
 
 Dittany-DEMOD is the multichannel Bluetooth LE Coded and IEEE 802.15.4 demodulator of a long-range IoT gateway SoC. It listens on all 40 LE channels and all 16 802.15.4 channels at once: the channelizer sends 48 streams of 12-bit I/Q at 16 MS/s each on one AXI4-Stream, and the block returns decoded, CRC-checked frames on a 64-bit AXI4-Stream, configured over AHB-Lite. It is one flat macro (`demod`) on ASAP7 at a 1.0 GHz core clock, with ten SRAM macros.
 
-![Routed layout of run 024](doc/routed.png)
+![Routed layout of run 025](doc/routed.png)
 
-The picture is the routed layout of run 024, release 1.5 (signal and clock wires, without fill cells or supply grid). The three context macros sit at the north-west, the six window macros along the north centre over the correlator, and the traceback macro at the north-east. Samples enter on the west edge and frames leave on the east edge. The placement coloured by unit is in `doc/placement_units.png` (run 024).
+The picture is the routed layout of run 025, release 1.6 (signal and clock wires, without fill cells or supply grid). The three context macros sit at the north-west, the six window macros along the north centre over the correlator, and the traceback macro at the north-east. Samples enter on the west edge and frames leave on the east edge. The placement coloured by unit is in `doc/placement_units.png` (run 025).
 
 ## Releases
 
 | Release | Commit | Flow / RTL | Base | `make signoff` | `signoff run --release` |
 |---|---|---|---|---|---|
+| 1.6 | the commit that adds this row | 6026225 (shift SDC notes and crossing list 55b0527) | none, laid out from the RTL | run 025: SIGNOFF PASS, 28 passed with `--record`, own checks 11 of 11 | not yet run |
 | 1.5 | 0f2c254 | 3906061 (shift SDC and crossing list d0bd61a) | none, laid out from the RTL | run 024: SIGNOFF PASS, 28 passed with `--record`, own checks 11 of 11 | SIGNOFF PASS, 29 passed, record 16 of 16 (run 024) |
 | 1.4 | 9a0e600 | 6304fbb (shift SDC and crossing list df446a9) | none, laid out from the RTL | run 023: SIGNOFF PASS, 28 passed with `--record`, own checks 11 of 11 | SIGNOFF PASS, 29 passed, record 16 of 16 (run 023) |
 | 1.3 | 1998fdf | 75c12e5 (shift SDC and crossing list 29d0aca) | none, laid out from the RTL | run 021: SIGNOFF PASS, 28 passed with `--record`, own checks 11 of 11 | SIGNOFF PASS, 29 passed, record 16 of 16 (run 021) |
@@ -17,7 +18,7 @@ The picture is the routed layout of run 024, release 1.5 (signal and clock wires
 | 1.1 | f28a914 | 32d3416 / 0c7492c | 1.0 with decaps, spare cells and ECO route | run 013: SIGNOFF PASS, 29 passed, own checks 11 of 11 | SIGNOFF PASS, 29 passed, record 16 of 16 |
 | 1.0 | 627213a | 02bbdae / 0c7492c | none | run 011: SIGNOFF PASS, 29 passed, own checks 11 of 11 | SIGNOFF PASS, 29 passed, record 16 of 16 |
 
-Main after release 1.5 holds the acquisition mend of run record 025 (specification, `LE_PREAMBLE`, `ZIGBEE_TRACK`): the head threshold is lower by a quarter near the peak, a head that is not clear of pattern 16 passes where its level rises by five sixteenths, an 802.15.4 match takes `LE_PREAMBLE` only a quarter above the LE peak, and the 802.15.4 preamble symbols raise `peak`; `ID` reads 0x444D_0006. Its RTL (commit 6026225) has not finished a layout yet (run 025), so the last finished layout, and the figures of the Targets table outside the decode rates, are those of release 1.5 (run 024, RTL of 3906061).
+Release 1.6 lowers the head threshold by a quarter near the peak, lets a head that is not clear of pattern 16 pass where its level rises by five sixteenths, lets an 802.15.4 match take `LE_PREAMBLE` only a quarter above the LE peak, and has the 802.15.4 preamble symbols raise `peak` (specification, `LE_PREAMBLE`, `ZIGBEE_TRACK`; run record 025); `ID` reads 0x444D_0006. Its RTL is that of commit 6026225, laid out in run 025; later commits up to the release change documents, the shift SDC's notes and the crossing list only.
 
 Release 1.5 tests the LE head over a check sweep of four windows around the middle of the flat top, requires it to be clear of pattern 16 by an eighth, and keeps a dual-format stream's NCO still during its first 802.15.4 symbol (specification, `LE_PREAMBLE`, Winner, `ZIGBEE_TRACK`; run record 024); `ID` reads 0x444D_0005. Its RTL is that of commit 3906061, laid out in run 024; later commits up to the release change documents, a comment of the model tests, the shift SDC's notes and the crossing list only, and commits after 0f2c254 change documents only.
 
@@ -27,35 +28,35 @@ Release 1.4 opens block 1 of `LE_TRACK` with the access-address span (specificat
 
 ## Targets
 
-Figures are those of run 024 (release 1.5: `make signoff NUM_CORES=14 SIGNOFF_ARGS=--record` at 0429176 on the layout built from 3906061, whose flow and RTL equal the release's) unless a row names another run.
+Figures are those of run 025 (release 1.6: `make signoff NUM_CORES=14 SIGNOFF_ARGS=--record` at 0e8dd7b on the layout built from 6026225, whose flow and RTL equal the release's) unless a row names another run.
 
 | Target | Limit | Measured |
 |---|---|---|
 | Throughput | 768 MS/s | 768 MS/s |
 | Bench | all pass | 16 of 16 items, twelve runs |
 | Mutants | 85% of 30, 70% of 20 | 30 of 30 and 20 of 20 |
-| Coverage | 90% of lines and branches | 99.6% of lines, 98.4% of branches |
+| Coverage | 90% of lines and branches | 99.4% of lines, 98.2% of branches |
 | Decode rates at H = 2 | specification, Usable offset range | the RTL's rules (run record 025, reference model): LE S=2 at least 99.5% and S=8 100% within +/- 25 kHz at 9 dB; clean packets 100% at 0, 2.5 to 25 kHz and 98.5% to 100% at 0.5 to 2 kHz; sixteen legal addresses 100% of clean packets at 0 Hz, at fixed offsets 68.5% to 100% with six rows below 98% (two addresses at 25 kHz); dual-format tags 99.5% to 100% at 0 to 25 kHz; 802.15.4 at 60 kHz 94% on dual-format tags and 97.5% to 99% on tags 40 to 47 |
-| Size | about 50,000 cells | 78,164 after synthesis at H = 2, 86,724 placed |
-| Core clock at SS, 5% OCV, 30 ps | 1.0 GHz | setup +28.0 ps (func), +4.61 ns (shift) |
+| Size | about 50,000 cells | 78,313 after synthesis at H = 2, 86,844 placed |
+| Core clock at SS, 5% OCV, 30 ps | 1.0 GHz | setup +16.8 ps (func), +4.62 ns (shift) |
 | Fabric clock, 75 ps | 400 MHz | met |
-| Hold, every mode and corner | met | +7.2 ps at FF |
-| Clocks | tree built, slew, port-register spread | pass, 16,414 clock pins, clock slew at most 37.3 ps at TT |
+| Hold, every mode and corner | met | +7.7 ps at FF |
+| Clocks | tree built, slew, port-register spread | pass, 16,414 clock pins, clock slew at most 33.5 ps at TT |
 | Utilization at start | 46% | 46% with scan flops, 50% after routing |
 | Outline | 3:2, long side east-west, fixed at RTL freeze | die 229.608 x 153.090 um, core 225.288 x 148.770 um |
 | Electrical | Liberty's slew, capacitance and fanout | met |
-| Routing | no violation, open or short | 0 markers, 0 opens of 86,208 nets, 459,358 um |
+| Routing | no violation, open or short | 0 markers, 0 opens of 86,325 nets, 462,188 um |
 | DRC | the flow's deck, no rule beyond a stock block's | 0 judged markers |
 | LVS | every pin on its net | pass |
 | Static IR drop (requirement) | 2% per rail | 1.14% on VDD, 1.09% on VSS (estimate) |
-| Decoupling | not a sign-off check | 18,394 decaps, 150 pF (estimate) |
+| Decoupling | not a sign-off check | 18,811 decaps, 150 pF (estimate) |
 | Spare cells | not a sign-off check | 864 in 32 clusters, all free |
-| Power | as reported | 112.9 mW at the workload (estimate) |
-| SLVT share | at most 25% | 3.38% |
+| Power | as reported | 113.0 mW at the workload (estimate) |
+| SLVT share | at most 25% | 3.82% |
 | Scan | ten chains within 5% | 10 chains of 1,633 to 1,634 flops, shift passes |
 | Context loop (requirement 7) | within 48 cycles | at most 23 cycles |
 | M7 reserved tracks (requirement 9) | no shape | 0 shapes on 1,196 tracks |
-| Port-register skew | within the limit of the mean | sample 11.0, frame 16.8, AHB 9.5 ps at SS |
+| Port-register skew | within the limit of the mean | sample 17.7, frame 18.5, AHB 6.7 ps at SS |
 | Equivalence, RTL match, structure, crossings, gate-level simulation | sign-off bars | pass |
 
 ## Open items
@@ -63,14 +64,14 @@ Figures are those of run 024 (release 1.5: `make signoff NUM_CORES=14 SIGNOFF_AR
 None of these is a sign-off check.
 
 - `FREQ_HYPOTHESES` is 2, so acquisition falls short of both standards (run 001; specification, Block sums and hypotheses).
-- The synthesized size is well above the planned 50,000 cells (run 024).
+- The synthesized size is well above the planned 50,000 cells (run 025).
 - The bench takes about 227 s of simulation for its twelve runs against the suggested 40 s (run record 025).
 - LE acquisition still loses packets with two legal access addresses near the range limit: 0xCFBEC2F3 decodes 75.5% of clean S=2 packets at +/- 25 kHz (68.5% of S=8 at 9 dB, 96% of clean packets at 20 kHz), where its head is no clearer of pattern 16 than the preamble is, and 0x4510BDF0 96.5% of S=2 and 97% of S=8 at 9 dB at +25 kHz, where the head test fires one or two repeats early and the access-address span then fails. 802.15.4 packets 60 kHz off decode 94% on the dual-format tags and 97.5% to 99% on tags 40 to 47 at 9 dB, below the 99% of the specification's table in some draws. At H = 8 the head is found in 91% to 99% of packets midway between the bins (93 to 97 kHz) and in 84% to 88% at 120 kHz, against the +/- 125 kHz of the acquisition range, and two strict expected failures of the model tests stand for it (verification note, Known misses of the LE acquisition). At exactly 0 Hz and a carrier phase of exactly 135 or 225 degrees every phase of the LE window holds the same clipped chips, and the packet of ``test_head_threshold_near_peak_at_zero_offset`` is lost there (run record 025). The product runs at H = 2.
 - Dynamic drop is not judged (integration note, Decoupling).
 - The SRAMs have typical views only, so their timing, power and IR drop are estimates (integration note, SRAM views).
-- The shift-mode SDC and the sign-off's crossing list name the flops at the ends of the scan chains, which the scan stitch orders by placement. Each new layout must set them again: run 021 failed crossings and shift-mode output hold until they were set (run record 021), and runs 023 and 024 read their ends from the stitched database before their sign-off (run records 023 and 024).
+- The shift-mode SDC and the sign-off's crossing list name the flops at the ends of the scan chains, which the scan stitch orders by placement. Each new layout must set them again: run 021 failed crossings and shift-mode output hold until they were set (run record 021), and runs 023 to 025 read their ends from the stitched database before their sign-off (run records 023 to 025).
 - A real ECO repair reroutes the whole block, about an hour on 14 threads (run 015), and can stop with DRT-1231 on untouched pins several times (run 019). The route that keeps untouched wires left a marker on release 1.2's revision (run 018). So every ECO route changes M1 to M7 and V1 to V6.
-- The clock tree stage's mirroring step breaks ties in an order that varies between runs, so clean builds of one commit on one machine give different layouts and figures (runs 016, 019 and 020; Notes across runs). Releases 1.3 to 1.5 were laid out without a fix.
+- The clock tree stage's mirroring step breaks ties in an order that varies between runs, so clean builds of one commit on one machine give different layouts and figures (runs 016, 019 and 020; Notes across runs). Releases 1.3 to 1.6 were laid out without a fix.
 - Figures differ between machines of one kind (Notes across runs).
 
 ## Tools
