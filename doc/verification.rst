@@ -653,6 +653,8 @@ The whole sign-off of run 025 (run record 025), ``make signoff NUM_CORES=14 SIGN
    * - RTL match and equivalence
      - pass
 
+``signoff run signoff/demod.toml --release -j 14 -D build=build/demod`` at commit 80716d5 on the same database ran every check again and gave SIGNOFF PASS demod, 29 passed, record 16 of 16, with 30 of 30 mutants over all modules caught (one more proved equivalent), 20 of 20 in control logic, and the same bench, coverage and gate-level results.
+
 What is not checked
 -------------------
 

@@ -179,6 +179,8 @@ The bench passed twelve runs (16 of 16 items, 245 s for the runs), gate-level si
 
 The SRAM views are typical only, so the timing through them, power and drop are estimates. The pictures in ``doc/`` come from ``make pictures`` on this database. ``.ci/run`` from a clean clone of f0009f4 (the RTL of 6026225 and documents) with an empty HOME ran beside the placement and passed 10 of 10 steps in 12 min.
 
+The record went into ``runs/signoff.csv`` (commit 80716d5, release 1.6). With the clone at 80716d5, ``signoff run signoff/demod.toml --release -j 14 -D build=build/demod --out build/signoff/release`` (18:55 to 19:39) gave ``SIGNOFF PASS demod: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults``, with ``record`` 16 of 16 against the committed figures, 30 of 30 and 20 of 20 mutants caught, and the same bench, coverage and gate-level results. ``.ci/run`` from a clean clone of 80716d5 with an empty HOME ran beside it and passed 10 of 10 steps in 26 min.
+
 What is open
 ------------
 

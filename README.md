@@ -10,7 +10,7 @@ The picture is the routed layout of run 025, release 1.6 (signal and clock wires
 
 | Release | Commit | Flow / RTL | Base | `make signoff` | `signoff run --release` |
 |---|---|---|---|---|---|
-| 1.6 | the commit that adds this row | 6026225 (shift SDC notes and crossing list 55b0527) | none, laid out from the RTL | run 025: SIGNOFF PASS, 28 passed with `--record`, own checks 11 of 11 | not yet run |
+| 1.6 | 80716d5 | 6026225 (shift SDC notes and crossing list 55b0527) | none, laid out from the RTL | run 025: SIGNOFF PASS, 28 passed with `--record`, own checks 11 of 11 | SIGNOFF PASS, 29 passed, record 16 of 16 (run 025) |
 | 1.5 | 0f2c254 | 3906061 (shift SDC and crossing list d0bd61a) | none, laid out from the RTL | run 024: SIGNOFF PASS, 28 passed with `--record`, own checks 11 of 11 | SIGNOFF PASS, 29 passed, record 16 of 16 (run 024) |
 | 1.4 | 9a0e600 | 6304fbb (shift SDC and crossing list df446a9) | none, laid out from the RTL | run 023: SIGNOFF PASS, 28 passed with `--record`, own checks 11 of 11 | SIGNOFF PASS, 29 passed, record 16 of 16 (run 023) |
 | 1.3 | 1998fdf | 75c12e5 (shift SDC and crossing list 29d0aca) | none, laid out from the RTL | run 021: SIGNOFF PASS, 28 passed with `--record`, own checks 11 of 11 | SIGNOFF PASS, 29 passed, record 16 of 16 (run 021) |
@@ -18,7 +18,7 @@ The picture is the routed layout of run 025, release 1.6 (signal and clock wires
 | 1.1 | f28a914 | 32d3416 / 0c7492c | 1.0 with decaps, spare cells and ECO route | run 013: SIGNOFF PASS, 29 passed, own checks 11 of 11 | SIGNOFF PASS, 29 passed, record 16 of 16 |
 | 1.0 | 627213a | 02bbdae / 0c7492c | none | run 011: SIGNOFF PASS, 29 passed, own checks 11 of 11 | SIGNOFF PASS, 29 passed, record 16 of 16 |
 
-Release 1.6 lowers the head threshold by a quarter near the peak, lets a head that is not clear of pattern 16 pass where its level rises by five sixteenths, lets an 802.15.4 match take `LE_PREAMBLE` only a quarter above the LE peak, and has the 802.15.4 preamble symbols raise `peak` (specification, `LE_PREAMBLE`, `ZIGBEE_TRACK`; run record 025); `ID` reads 0x444D_0006. Its RTL is that of commit 6026225, laid out in run 025; later commits up to the release change documents, the shift SDC's notes and the crossing list only.
+Release 1.6 lowers the head threshold by a quarter near the peak, lets a head that is not clear of pattern 16 pass where its level rises by five sixteenths, lets an 802.15.4 match take `LE_PREAMBLE` only a quarter above the LE peak, and has the 802.15.4 preamble symbols raise `peak` (specification, `LE_PREAMBLE`, `ZIGBEE_TRACK`; run record 025); `ID` reads 0x444D_0006. Its RTL is that of commit 6026225, laid out in run 025; later commits up to the release change documents, the shift SDC's notes and the crossing list only, and commits after 80716d5 change documents only.
 
 Release 1.5 tests the LE head over a check sweep of four windows around the middle of the flat top, requires it to be clear of pattern 16 by an eighth, and keeps a dual-format stream's NCO still during its first 802.15.4 symbol (specification, `LE_PREAMBLE`, Winner, `ZIGBEE_TRACK`; run record 024); `ID` reads 0x444D_0005. Its RTL is that of commit 3906061, laid out in run 024; later commits up to the release change documents, a comment of the model tests, the shift SDC's notes and the crossing list only, and commits after 0f2c254 change documents only.
 
@@ -84,7 +84,7 @@ The project needs the tools of the `chip` machine: OpenROAD and OpenROAD-flow-sc
 
 | Command | What it does |
 |---|---|
-| `make ci` | the CI test (`.ci/run`): model tests, `signoff --only lock,design,bench,coverage,mutants`, the flow to scan stitch, `signoff --early`, floorplan and scan checks; from a clean clone of 0f2c254 with an empty HOME, `.ci/run` passed 10 of 10 steps in 23 minutes beside the release run |
+| `make ci` | the CI test (`.ci/run`): model tests, `signoff --only lock,design,bench,coverage,mutants`, the flow to scan stitch, `signoff --early`, floorplan and scan checks; from a clean clone of 80716d5 with an empty HOME, `.ci/run` passed 10 of 10 steps in 26 minutes beside the release run |
 | `make cases`, `make model-test` | `tests/cases/` from the model, the model's pytest suite |
 | `python3 model/offset_rates.py` | decode rates against carrier offset; `--grid addresses` over one legal access address for each value of bits 3:0 at fixed offsets, `--grid dual` on the dual-format tags, `--hypotheses 8` at H = 8 (specification, Usable offset range; run record 024) |
 | `make bench` | `signoff --only lock,design,bench` |
