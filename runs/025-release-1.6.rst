@@ -185,7 +185,7 @@ What is open
 ------------
 
 - 0xCFBEC2F3 at +/- 25 kHz: 75.5% of clean S=2 packets, 73.5% of S=2 and 68.5% of S=8 at 9 dB, and 96% of clean packets at 20 kHz. Most of the packets still lost miss the head, whose windows neither clear pattern 16 nor rise enough.
-- 0x4510BDF0 at +25 kHz and 9 dB: 96.5% of S=2 and 97% of S=8, the same as with release 1.5's rules. In all 11 losses of a draw of 200 at +25 kHz the head test fired one or two repeats early and the access-address span did not recover the packet; the cause in the span was not traced further. At -25 kHz none was lost.
+- 0x4510BDF0 at +25 kHz and 9 dB: 96.5% of S=2 and 97% of S=8, the same as with release 1.5's rules. In all 11 losses of a draw of 200 at +/- 25 kHz the packet was at +25 kHz and the head test fired one or two repeats early, at sweep position 0 on the positive bin. In six of them traced further, all four mismatch counts of the access-address span reached their limit of 7, so the loops had not locked on the symbols after the entry and no head offset fitted; why the entry's phase or timing fails there was not traced.
 - 802.15.4 at 60 kHz: 94% at 9 dB (93.5% clean) on the dual-format tags, and 97.5% to 99% (95% clean) on tags 40 to 47, depending on the draw. Over 400 packets at +/- 60 kHz and 9 dB on tags 40 to 47 (scratch script on the model, 393 decoded), every loss was at -60 kHz, and each lost stream entered ``ZIGBEE_TRACK`` two to four times on the bin of positive offset, whose frequency steps then went the wrong way, before the SFD had passed; 54 of the 400 first entries were on the wrong bin.
 - H = 8: 91% to 99% between the bins at 93 to 97 kHz, 88% and 84% (S=2, S=8) at 120 kHz and 25.5% and 20.5% at the range limit of 125 kHz, and ``test_between_bins_near_95_khz_at_eight_hypotheses`` and ``test_access_head_threshold_at_eight_hypotheses`` are strict expected failures.
 - The packet of ``test_head_threshold_near_peak_at_zero_offset`` is lost at exactly 0 Hz with a carrier phase of exactly 135 or 225 degrees (2.356 and 3.927 rad), as with release 1.5's rules, the two losses of 48 phases tried. Every phase of the LE window then holds the same clipped chips, so the four updates of a symbol tie, and the sweep of the repeat before the head takes a window ending 9 symbols before the head's end (M = 89 against pattern 16's 77), outside the reach of the span. The address grid's random carrier phases decode 100% at 0 Hz.
